@@ -1,0 +1,316 @@
+Ponza-PBX interface
+===================
+
+The block ``pbx`` is one die's primitive bucket exchange. It takes primitive records from the die's primitive setup unit, writes a compacted copy into the bucket of every die that owns a tile under the record, sends the copies for other dies round the die-to-die ring, and hands the records that this die owns to the local binner in draw order. This document gives what you see at the ports and the rules that a testbench checks. The plan, floorplan and clocking are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - Core PLL clock, 888.888 ps (1.125 GHz)
+   * - ``ring_clk``
+     - in
+     -
+     - Fabric PLL clock, 1000 ps, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - in
+     -
+     - Tester shift clock, 10 ns
+   * - ``core_rst_n``
+     - in
+     - async
+     - CORE reset of this die, active low
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low, asserted at all four dies together
+   * - ``die_id[1:0]``
+     - in
+     - static
+     - Strap, number of this die on the ring
+   * - ``prim_valid``
+     - in
+     - core
+     - Primitive link, record valid
+   * - ``prim_ready``
+     - out
+     - core
+     - Primitive link, ready, driven by a register
+   * - ``prim_data[255:0]``
+     - in
+     - core
+     - Primitive record
+   * - ``bin_valid``
+     - out
+     - core
+     - Binner link, entry valid
+   * - ``bin_ready``
+     - in
+     - core
+     - Binner link, ready
+   * - ``bin_data[191:0]``
+     - out
+     - core
+     - Entry, in draw order
+   * - ``ring_in_flit[223:0]``
+     - in
+     - ring
+     - Flit from the upstream die, one each ``ring_clk`` cycle
+   * - ``ring_out_flit[223:0]``
+     - out
+     - ring
+     - Flit to the downstream die, one each ``ring_clk`` cycle, driven by register R3
+   * - ``ring_error``
+     - out
+     - ring
+     - Sticky error flag, cleared only by the ring reset
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in functional mode, 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - static
+     - 1 in scan shift
+   * - ``scan_trigger``
+     - in
+     - async
+     - Capture trigger, a rising edge starts one pulse pair on each fast clock
+   * - ``scan_core_in[7:0]``, ``scan_core_out[7:0]``
+     - in, out
+     - scan
+     - Scan chains of the CORE domain
+   * - ``scan_ring_in[3:0]``, ``scan_ring_out[3:0]``
+     - in, out
+     - scan
+     - Scan chains of the RING domain
+
+Both links use the usual valid/ready rule: a transfer completes on a rising edge of ``core_clk`` at which valid and ready are both high. The sender holds valid and data until the transfer completes. ``prim_ready`` may fall while ``prim_valid`` is low. ``bin_valid`` never falls and ``bin_data`` never changes without a transfer, except by a reset. The scan outputs are low in the RTL and are connected when the chains are stitched.
+
+Tags
+----
+
+Every primitive carries a 16-bit draw-order tag. Tags are global over the four dies, compared modulo 2^16, and all live tags of the system lie within 2^15 of each other. Tag ``a`` is *later* than ``b`` when ``(a - b) mod 2^16`` lies in 1 to 32767, and *at or after* ``b`` when it lies in 0 to 32767. The tags on one primitive link strictly increase.
+
+Every die's primitive link sees the whole tag sequence, either as records or as markers that cover tags given to other dies, with no more than 64 tags between two markers or records. After a CORE reset of its die, the primitive source sends a marker before any record.
+
+Primitive record
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Tag
+   * - 16
+     - Marker. 0 for a record, 1 for a marker, which has no geometry and covers every tag up to its own
+   * - 31:17
+     - Reserved, ignored
+   * - 47:32, 63:48
+     - Vertex 0 x and y, unsigned pixels
+   * - 79:64, 95:80
+     - Vertex 1 x and y
+   * - 111:96, 127:112
+     - Vertex 2 x and y
+   * - 185:128
+     - Attributes (58 bits), carried unchanged
+   * - 255:186
+     - Reserved, ignored
+
+Tile ownership
+--------------
+
+The screen is cut into tiles of 64 by 64 pixels. The ownership map holds ``MAP_ENTRIES`` two-bit owner fields in ``MAP_COLUMNS`` columns and ``MAP_ROWS`` rows. ``MAP_COLUMNS`` is 32 when ``MAP_ENTRIES`` is 512 and 16 otherwise, and ``MAP_ROWS`` is ``MAP_ENTRIES / MAP_COLUMNS``. Entry ``row * MAP_COLUMNS + column`` names the owner of that tile.
+
+For a record, the bounding box is the minimum and maximum of the three vertices in x and in y. Each bound is divided by 64 (``>> 6``) and clamped to the last column or row. The tile range is ``col_min``, ``col_max``, ``row_min`` and ``row_max``. The owner mask has bit ``d`` set when any tile in the range is owned by die ``d``. A record is written once into the bucket of each die in its owner mask.
+
+The map is configuration and is not reset. It must be written by map configuration entries before the first record. A CORE reset leaves it unchanged.
+
+Entry
+-----
+
+Entries are 192 bits. They are held in buckets and queues and leave on ``bin_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Record entry (kind 0)
+   * - 15:0
+     - Tag
+   * - 17:16
+     - Kind: 0 record, 1 watermark, 2 map configuration, 3 reserved
+   * - 22:18, 27:23
+     - ``col_min``, ``col_max``
+   * - 32:28, 37:33
+     - ``row_min``, ``row_max``
+   * - 133:38
+     - Vertices, record bits 127:32 in order
+   * - 191:134
+     - Attributes, record bits 185:128
+
+A watermark entry (kind 1) has the tag in bits 15:0 and zero elsewhere. A map configuration entry (kind 2) has the base index in bits 26:18 and 64 owner fields in bits 191:64, the owner of map entry ``base + i`` in bits ``64 + 2i + 1 : 64 + 2i``. The other bits are ignored. The base must be a multiple of 64 below ``MAP_ENTRIES``; an entry with another base is consumed and changes nothing.
+
+Flit
+----
+
+A flit is a 32-bit header in bits 31:0 and a 192-bit entry field in bits 223:32. Every ``ring_clk`` cycle carries one flit on each ring link, idle or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Header field
+   * - 1:0
+     - Flit kind: 0 idle, 1 entry, 2 credit configuration, 3 reserved
+   * - 3:2
+     - Destination die
+   * - 5:4
+     - Source die
+   * - 6
+     - Credit valid
+   * - 8:7
+     - Credit to, the die whose counter is raised
+   * - 10:9
+     - Credit from, the die that returns the credit (the destination of the credited flits)
+   * - 17:11
+     - Credit count, 1 to 127
+   * - 18
+     - Hungry valid
+   * - 20:19
+     - Hungry die
+   * - 31:21
+     - Reserved, sent as zero, ignored
+
+The credit and hungry fields ride on every flit, idle flits included, and are independent of the flit kind. An idle flit sent by this block has zero in its kind, destination, source and entry fields.
+
+A credit configuration flit carries the credit count toward die 0 in entry bits 6:0, die 1 in bits 14:8, die 2 in bits 22:16 and die 3 in bits 30:24 (flit bits 38:32 and so on). The value for the die's own number is ignored, and a value above 64 is taken as 64.
+
+Ring stop
+---------
+
+The ring stop has three register stages, R1, R2 and R3. A flit on ``ring_in_flit`` is captured by R1 at a rising edge of ``ring_clk``, moves to R2 and R3 at the next two edges, and R3 drives ``ring_out_flit``. A flit launched by the upstream die at edge ``n`` is therefore on ``ring_out_flit`` after edge ``n + 3`` and is captured downstream at edge ``n + 4``. A pass-through flit takes exactly 4 ``ring_clk`` cycles from launch upstream to capture downstream.
+
+At R1 the block handles the flit's header:
+
+- An entry flit whose destination is this die is taken off the ring and written into the ingress queue of its source. Its slot is free at R2.
+- A credit configuration flit whose destination is this die sets the sender's credit counters. Its slot is free at R2.
+- A reserved flit (kind 3) whose destination is this die, or an entry flit whose destination and source are both this die, is discarded and sets ``ring_error``. Its slot is free at R2.
+- Any other entry, credit configuration or reserved flit passes through unchanged.
+- A valid credit field whose ``to`` is this die raises the sender's counter for ``from`` by the count, and the field is cleared (free).
+- A valid hungry field whose die is this die is cleared (free).
+
+At R2 the block puts its own flit into a free slot, if it has one and may inject, and fills a free credit field or hungry field. A pass-through flit always keeps its slot.
+
+Buckets, credits and the sender
+-------------------------------
+
+Each other die has a remote bucket of 128 entries, written on ``core_clk`` and read on ``ring_clk``. Remote bucket ``b`` (0 to 2) belongs to die ``(die_id + 1 + b) mod 4``, so bucket 0 holds entries for the next die downstream. The local die's own entries go into the loopback bucket of 128 entries on ``core_clk``.
+
+The sender keeps a credit counter for each other die, which the ring reset sets to zero and a credit configuration flit sets to its value. A credit is the right to send one entry flit to that die. Every entry flit sent, record or watermark or map configuration, costs one credit of its destination. Credits come back in credit fields from the destination.
+
+A bucket can be served when it has an entry ready and its destination has a credit. Buckets whose next entry is a record are served round-robin among those that can be served. A bucket whose next entry is a watermark is served only in a slot that no record bucket can use, or once that watermark has waited 64 ``ring_clk`` cycles at the head, after which it takes part in the round-robin like a record. When several buckets can be served, the order between them is round-robin and is otherwise free; every entry of one bucket leaves in the order it was written.
+
+A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*. It writes its number into the hungry field of every flit it sends in which that field is free, and stops being hungry when it injects. A die that sees another die's number in the hungry field at R1 in a cycle is *throttled* in that cycle. A throttled die leaves the next free slot empty after every 7 consecutive injections. Without a hungry die nothing is throttled, and a die alone can inject a flit in every ``ring_clk`` cycle.
+
+Ingress queues and credit return
+--------------------------------
+
+Each other die has an ingress queue of 64 entries, written on ``ring_clk`` and read on ``core_clk``. Queue ``q`` (0 to 2) holds the entries from die ``(die_id + 1 + q) mod 4``. An entry flit for a full queue is dropped and sets ``ring_error``.
+
+The receiver keeps, for each source, the number of credits it owes. The count rises by one when the merge frees a record or watermark entry of that source, when an entry flit of that source is dropped during a CORE reset, and for every record or watermark entry that a CORE reset flushes from the queue. Map configuration entries earn no credit. The receiver fills at most one credit field in every 4 ``ring_clk`` cycles, only a free one, and never overwrites a valid field. It serves the sources with a count above zero in turn, and returns that source's whole count, up to 127, in one field.
+
+Merge and binner link
+---------------------
+
+The merge reads four sources: the loopback bucket and the three ingress queues. For each source it keeps the head entry and a stored watermark with a valid bit. A watermark entry at a head is consumed in the cycle it arrives and sets the stored watermark. A map configuration entry at the head of a queue is consumed in the cycle it arrives and writes the map. A reserved entry is consumed and discarded. A record at a head with tag ``t`` leaves when, for every other source, either its head is a record with a later tag, or it has no record at its head and a valid stored watermark at or after ``t``. When a record leaves, its tag becomes the stored watermark of its source. At most one record leaves in each ``core_clk`` cycle, and while the oldest record is present one leaves in every cycle that the binner link accepts.
+
+The entry leaves unchanged on ``bin_data`` through a two-entry output buffer, so ``bin_ready`` low for one cycle does not stop the merge.
+
+Map configuration is sent only while all four primitive links are idle and every bucket and queue is empty, so all dies switch maps at the same point in draw order.
+
+Bucket writer and watermarks
+----------------------------
+
+The ingest never stalls once a record is accepted. ``prim_ready`` is high only while every bucket, remote and loopback, has room for every record that can still be in flight, so the primitive link can carry one record in every ``core_clk`` cycle while the buckets drain.
+
+For an accepted record, the bucket writer writes the entry into the bucket of each owner. Into each bucket that the record does not own, it writes a watermark with the record's tag, but only when that bucket is empty and the record's tag is at least 32 later than the last tag written to that bucket. An accepted marker is written as a watermark with its tag into all four buckets.
+
+Whenever 256 ``core_clk`` cycles pass with no record or marker accepted, whether or not ``prim_valid`` is high, the last accepted tag is written again as a watermark into every empty bucket, and the count starts again. After a CORE reset there is no last tag, and no such watermark is written until a record or marker has been accepted.
+
+Resets
+------
+
+Both resets may be asserted at any time, asynchronously, and must stay low for at least 8 cycles of both fast clocks. Each is synchronized into each domain on both edges; the block has no asynchronous clear in its functional logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``core_rst_n`` (this die)
+     - ``prim_ready`` falls first, then the CORE logic is reset. Records accepted in the last cycles before that are discarded. ``bin_valid`` falls. Every two-clock store of this die (remote buckets and ingress queues) is emptied on both sides before either side uses it again. The ring stop keeps passing flits through. Entry flits for this die are dropped and their credits returned, and the entries that were queued are credited back. The sender's credit counters, the ring stages and ``ring_error`` keep their state. The map is unchanged. The merge's stored watermarks become invalid.
+   * - ``ring_rst_n`` (all dies)
+     - The ring stages send idle flits, flits that arrive are discarded, credit counters and owed credits are zero, no die is hungry and ``ring_error`` is cleared. The remote buckets and ingress queues are emptied on both sides. On the CORE side ``prim_ready`` is low while the reset lasts, and the merge's stored watermarks for the three remote sources become invalid. The loopback bucket, the ingest and the map keep their state.
+
+No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the third ``core_clk`` edge after either reset falls until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives.
+
+Clocks and test modes
+---------------------
+
+Each fast clock passes through an on-chip clock controller. With ``test_mode`` low the controller passes the PLL clock. With ``test_mode`` and ``scan_en`` high it passes ``scan_clk``. With ``test_mode`` high and ``scan_en`` low it passes nothing until a rising edge of ``scan_trigger``, then exactly two full pulses of the PLL clock, then nothing until the next rising edge. No runt pulse leaves a controller when ``test_mode``, ``scan_en`` or ``scan_trigger`` changes. ``scan_trigger`` may rise at any phase; it must stay high for at least 4 cycles of the slower fast clock and low for at least as long before the next rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks on both trees
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` and ``ring_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - two pulses of ``core_clk`` and of ``ring_clk`` per trigger
+
+Concurrent events
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A record and the idle refresh in one cycle
+     - The record is written; the refresh count starts again.
+   * - Two entry flits for one queue in consecutive cycles
+     - Both are written in arrival order.
+   * - A flit for a full queue
+     - Dropped, ``ring_error`` set, no credit returned.
+   * - Credit return and a credit arriving in one cycle at one counter
+     - Both are applied.
+   * - Entry popped and credit configuration arriving in one cycle
+     - The configured value wins; the spent credit is not subtracted from it.
+   * - Several sources at the merge ready in one cycle
+     - The one with the oldest tag leaves; tags of different sources never match.
+   * - Several buckets can be served in one slot
+     - Round-robin among them; the choice is otherwise free.
