@@ -198,6 +198,8 @@ The credit and hungry fields ride on every flit, idle flits included, and are in
 
 A credit configuration flit carries the credit count toward die 0 in entry bits 6:0, die 1 in bits 14:8, die 2 in bits 22:16 and die 3 in bits 30:24 (flit bits 38:32 and so on). The value for the die's own number is ignored, and a value above 64 is taken as 64.
 
+Configuration flits come from the fabric. The ring adapter inserts credit configuration flits and entry flits that carry a map configuration entry into idle slots, with a source die other than the destination. The block never sends either kind itself. They cost no credit, and the receiver returns none for them. A map configuration entry travels in the ingress queue of the flit's source, like any entry.
+
 Ring stop
 ---------
 
@@ -219,11 +221,11 @@ Buckets, credits and the sender
 
 Each other die has a remote bucket of 128 entries, written on ``core_clk`` and read on ``ring_clk``. Remote bucket ``b`` (0 to 2) belongs to die ``(die_id + 1 + b) mod 4``, so bucket 0 holds entries for the next die downstream. The local die's own entries go into the loopback bucket of 128 entries on ``core_clk``.
 
-The sender keeps a credit counter for each other die, which the ring reset sets to zero and a credit configuration flit sets to its value. A credit is the right to send one entry flit to that die. Every entry flit sent, record or watermark or map configuration, costs one credit of its destination. Credits come back in credit fields from the destination.
+The sender keeps a credit counter for each other die, which the ring reset sets to zero and a credit configuration flit sets to its value. A credit is the right to send one entry flit to that die. Every entry flit that the sender sends, record or watermark, costs one credit of its destination. Credits come back in credit fields from the destination.
 
 A bucket can be served when it has an entry ready and its destination has a credit. Buckets whose next entry is a record are served round-robin among those that can be served. A bucket whose next entry is a watermark is served only in a slot that no record bucket can use, or once that watermark has waited 64 ``ring_clk`` cycles at the head, after which it takes part in the round-robin like a record. When several buckets can be served, the order between them is round-robin and is otherwise free; every entry of one bucket leaves in the order it was written.
 
-A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*. It writes its number into the hungry field of every flit it sends in which that field is free, and stops being hungry when it injects. A die that sees another die's number in the hungry field at R1 in a cycle is *throttled* in that cycle. A throttled die leaves the next free slot empty after every 7 consecutive injections. Without a hungry die nothing is throttled, and a die alone can inject a flit in every ``ring_clk`` cycle.
+A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*. It writes its number into the hungry field of every flit it sends in which that field is free, and stops being hungry when it injects. A die that sees another die's number in the hungry field at R1 in a cycle is *throttled* in that cycle. The die counts its injections since it last left a free slot empty. When the count has reached 7 and the die is throttled, it leaves the free slot of that cycle empty and the count starts again. Without a hungry die nothing is throttled, and a die alone can inject a flit in every ``ring_clk`` cycle.
 
 Ingress queues and credit return
 --------------------------------
@@ -246,7 +248,7 @@ Bucket writer and watermarks
 
 The ingest never stalls once a record is accepted. ``prim_ready`` is high only while every bucket, remote and loopback, has room for every record that can still be in flight, so the primitive link can carry one record in every ``core_clk`` cycle while the buckets drain.
 
-For an accepted record, the bucket writer writes the entry into the bucket of each owner. Into each bucket that the record does not own, it writes a watermark with the record's tag, but only when that bucket is empty and the record's tag is at least 32 later than the last tag written to that bucket. An accepted marker is written as a watermark with its tag into all four buckets.
+For an accepted record, the bucket writer writes the entry into the bucket of each owner. Into each bucket that the record does not own, it writes a watermark with the record's tag, but only when that bucket is empty and either the record's tag is at least 32 later than the last tag written to that bucket or nothing has been written to that bucket since the CORE reset. An accepted marker is written as a watermark with its tag into all four buckets.
 
 Whenever 256 ``core_clk`` cycles pass with no record or marker accepted, whether or not ``prim_valid`` is high, the last accepted tag is written again as a watermark into every empty bucket, and the count starts again. After a CORE reset there is no last tag, and no such watermark is written until a record or marker has been accepted.
 
@@ -261,11 +263,11 @@ Both resets may be asserted at any time, asynchronously, and must stay low for a
    * - Reset
      - What it does
    * - ``core_rst_n`` (this die)
-     - ``prim_ready`` falls first, then the CORE logic is reset. Records accepted in the last cycles before that are discarded. ``bin_valid`` falls. Every two-clock store of this die (remote buckets and ingress queues) is emptied on both sides before either side uses it again. The ring stop keeps passing flits through. Entry flits for this die are dropped and their credits returned, and the entries that were queued are credited back. The sender's credit counters, the ring stages and ``ring_error`` keep their state. The map is unchanged. The merge's stored watermarks become invalid.
+     - ``prim_ready`` falls first, then the CORE logic is reset. Records accepted in the last cycles before that are discarded. ``bin_valid`` falls. Every two-clock store of this die (remote buckets and ingress queues) is emptied on both sides before either side uses it again. The ring stop keeps passing flits through. Entry flits for this die are dropped, and a credit is returned for each record or watermark among them and for each record or watermark entry that was queued. The sender's credit counters, the ring stages and ``ring_error`` keep their state. The map is unchanged. The merge's stored watermarks become invalid.
    * - ``ring_rst_n`` (all dies)
      - The ring stages send idle flits, flits that arrive are discarded, credit counters and owed credits are zero, no die is hungry and ``ring_error`` is cleared. The remote buckets and ingress queues are emptied on both sides. On the CORE side ``prim_ready`` is low while the reset lasts, and the merge's stored watermarks for the three remote sources become invalid. The loopback bucket, the ingest and the map keep their state.
 
-No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the third ``core_clk`` edge after either reset falls until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives.
+No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the fourth ``core_clk`` edge after either reset falls, at the latest, until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives.
 
 Clocks and test modes
 ---------------------
@@ -306,10 +308,12 @@ Concurrent events
      - Both are written in arrival order.
    * - A flit for a full queue
      - Dropped, ``ring_error`` set, no credit returned.
-   * - Credit return and a credit arriving in one cycle at one counter
+   * - An entry flit sent and a credit field arriving for one counter in one cycle
      - Both are applied.
-   * - Entry popped and credit configuration arriving in one cycle
-     - The configured value wins; the spent credit is not subtracted from it.
+   * - A credit configuration flit and a credit field or a sent flit for one counter in one cycle
+     - The configured value wins; the other change is lost.
+   * - A map configuration flit for this die during a CORE reset
+     - Dropped, with no credit returned, since it cost none.
    * - Several sources at the merge ready in one cycle
      - The one with the oldest tag leaves; tags of different sources never match.
    * - Several buckets can be served in one slot
