@@ -237,9 +237,11 @@ The receiver keeps, for each source, the number of credits it owes. The count ri
 Merge and binner link
 ---------------------
 
-The merge reads four sources: the loopback bucket and the three ingress queues. For each source it keeps the head entry and a stored watermark with a valid bit. A watermark entry at a head is consumed in the cycle it arrives and sets the stored watermark. A map configuration entry at the head of a queue is consumed in the cycle it arrives and writes the map. A reserved entry is consumed and discarded. A record at a head with tag ``t`` leaves when, for every other source, either its head is a record with a later tag, or it has no record at its head and a valid stored watermark at or after ``t``. When a record leaves, its tag becomes the stored watermark of its source. At most one record leaves in each ``core_clk`` cycle, and while the oldest record is present one leaves in every cycle that the binner link accepts.
+The merge reads four sources: the loopback bucket and the three ingress queues. For each source it keeps the head entry and a stored watermark with a valid bit. A watermark entry at a head is consumed in the cycle it arrives and sets the stored watermark. A map configuration entry at the head of a queue is consumed and writes the map. The map takes one write per cycle, so when several heads hold map configuration entries, the lowest queue goes first. A reserved entry is consumed and discarded. A record at a head with tag ``t`` leaves when, for every other source, either its head is a record with a later tag, or it has no record at its head and a valid stored watermark at or after ``t``. When a record leaves, its tag becomes the stored watermark of its source. At most one record leaves in each ``core_clk`` cycle, and while the oldest record is present one leaves in every cycle that the binner link accepts.
 
 The entry leaves unchanged on ``bin_data`` through a two-entry output buffer, so ``bin_ready`` low for one cycle does not stop the merge.
+
+After a ring reset, loopback records wait until every remote source has sent a watermark again, which needs a credit configuration first. Records already in the output buffer still leave.
 
 Map configuration is sent only while all four primitive links are idle and every bucket and queue is empty, so all dies switch maps at the same point in draw order.
 

@@ -49,11 +49,11 @@ A record passes these units in order.
      - FIFO of 128 entries over three ``fakeregfile_128x64`` macros.
    * - Merge
      - CORE
-     - Reads four sources through three-entry prefetch buffers, picks the oldest record with registered pairwise compares, and drives the binner link through a two-entry output buffer.
+     - Reads four sources, each through a three-entry prefetch buffer and a head register, picks the oldest record with registered pairwise compares, and drives the binner link through a two-entry output buffer.
 
 The ingest never stalls once a record is accepted. ``prim_ready`` is computed from every bucket's free count, with headroom for the records between the input register and the bucket write, so the link carries one record per core cycle while the buckets drain. The merge delivers one record per core cycle while the oldest record is present, and it consumes watermark and configuration entries at a head without costing an output slot.
 
-Every macro read, in the sender and in the merge, goes through a three-entry prefetch buffer whose reads are issued from registered counts alone. A two-entry buffer issued from registered state gives a read only every other cycle after a pop and holds one source to 667 records per 1,000 cycles. Issuing the read from the same cycle's pop would put the four-way compare, the pointer increment and the macro's input setup on one path.
+Every macro read, in the sender and in the merge, goes through a three-entry prefetch buffer whose reads are issued from registered counts alone. A two-entry buffer issued from registered state gives a read only every other cycle after a pop and holds one source to 667 records per 1,000 cycles. Issuing the read from the same cycle's pop would put the four-way compare, the pointer increment and the macro's input setup on one path. The merge also needs the entry behind each head in a register one cycle early, to update its pairwise compares after a pop, so each merge source has a head register in front of its prefetch buffer. The merge pipeline model holds four entries per source for this reason, and with three it misses the rate.
 
 Memories
 --------

@@ -1,0 +1,32 @@
+// Register file model, 64 x 64
+
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  // Write the bits whose mask bit is set
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // Read on the clock edge and hold the word until the next read.
+  // The 218 ps access time of the Liberty is left to timing analysis.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,80 @@
+// Merge source head
+
+module pbx_merge_source
+  import pbx_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic [7:0]            source_count,
+  input  logic                  source_ready,
+  output logic                  source_read,
+  input  logic [ENTRY_BITS-1:0] source_data,
+  input  logic                  pop,
+  output logic                  head_record,
+  output logic                  head_watermark,
+  output logic                  head_map,
+  output logic                  head_reserved,
+  output logic [ENTRY_BITS-1:0] head_data,
+  output logic                  buffer_record,
+  output logic [TAG_BITS-1:0]   buffer_tag,
+  output logic                  advance
+);
+
+  logic [7:0]            fifo_count;
+  logic                  buffer_valid;
+  logic [ENTRY_BITS-1:0] buffer_data;
+  logic [1:0]            buffer_kind;
+  logic                  head_valid;
+  logic                  take;
+
+  // Read ahead of the macro
+  // Keep the head in its own register in front of the three-entry prefetch.
+  // The compare needs the entry after the head a cycle early to pop in every
+  // cycle, and with one read in flight the prefetch's own next entry is empty.
+  assign fifo_count = source_ready ? source_count : '0;
+
+  pbx_prefetch #(
+    .ADDR_BITS(7)
+  ) u_prefetch (
+    .clk(clk),
+    .reset(reset),
+    .fifo_count(fifo_count),
+    .fifo_read(source_read),
+    .fifo_data(source_data),
+    .head_valid(buffer_valid),
+    .head_data(buffer_data),
+    .next_valid(),
+    .next_data(),
+    .pop(take)
+  );
+
+  assign buffer_kind = buffer_data[ENTRY_KIND_LSB +: ENTRY_KIND_BITS];
+  assign buffer_record = buffer_valid && buffer_kind == KIND_RECORD;
+  assign buffer_tag = buffer_data[ENTRY_TAG_LSB +: TAG_BITS];
+
+  // Refill the head when it leaves or is empty
+  assign head_valid = head_record || head_watermark || head_map || head_reserved;
+  assign advance = pop || !head_valid;
+  assign take = advance && buffer_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_record <= 1'b0;
+      head_watermark <= 1'b0;
+      head_map <= 1'b0;
+      head_reserved <= 1'b0;
+    end else if (advance) begin
+      head_record <= buffer_record;
+      head_watermark <= buffer_valid && buffer_kind == KIND_WATERMARK;
+      head_map <= buffer_valid && buffer_kind == KIND_MAP;
+      head_reserved <= buffer_valid && buffer_kind == KIND_RESERVED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_data <= buffer_data;
+    end
+  end
+
+endmodule

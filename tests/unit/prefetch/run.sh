@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Prefetch unit test
+#
+# Usage: run.sh [output directory]
+# RTL selects another RTL folder (default: rtl of this repository).
+# SEEDS lists the seeds run for every configuration (default: 1 2 3).
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+repo=$(cd "$here/../../.." && pwd)
+rtl=${RTL:-$repo/rtl}
+seeds=${SEEDS:-1 2 3}
+out=${1:-$(mktemp -d)}
+mkdir -p "$out"
+
+sources=(
+  "$rtl/pbx_pkg.sv"
+  "$rtl/pbx_sync_bit.sv"
+  "$rtl/pbx_gray_sync.sv"
+  "$rtl/macros/fakeregfile_128x64.sv"
+  "$rtl/macros/fakeregfile_64x64.sv"
+  "$rtl/pbx_bucket_store.sv"
+  "$rtl/pbx_queue_store.sv"
+  "$rtl/pbx_async_fifo.sv"
+  "$rtl/pbx_sync_fifo.sv"
+  "$rtl/pbx_prefetch.sv"
+  "$here/pbx_prefetch_tb.sv"
+)
+
+# Check that every source is present
+for file in "${sources[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL: missing $file"
+    exit 1
+  fi
+done
+
+# Name, then Verilator parameters. The loopback and the sender's buckets have
+# a writer at least as fast as the reader, so the prefetch must pop in every
+# cycle. A queue is written at the slower ring rate, 888 per 1000 core cycles.
+configurations=(
+  "loopback -GADDR_BITS=7 -GSINGLE_CLOCK=1 -GWRITE_PERIOD=0.888888 -GMIN_RATE=1000"
+  "bucket -GADDR_BITS=7 -GSINGLE_CLOCK=0 -GWRITE_PERIOD=0.888888 -GREAD_PERIOD=1.0 -GMIN_RATE=1000"
+  "queue -GADDR_BITS=6 -GSINGLE_CLOCK=0 -GWRITE_PERIOD=1.0 -GREAD_PERIOD=0.888888 -GMIN_RATE=880"
+)
+
+failures=0
+runs=0
+
+for configuration in "${configurations[@]}"; do
+  read -r name parameters <<< "$configuration"
+  build="$out/$name"
+  echo "build: $name in $build"
+  # shellcheck disable=SC2086
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module pbx_prefetch_tb $parameters \
+      --Mdir "$build" -o pbx_prefetch_tb "${sources[@]}" > "$build.build.log" 2>&1; then
+    echo "FAIL: build for $name, see $build.build.log"
+    failures=$((failures + 1))
+    continue
+  fi
+
+  for seed in $seeds; do
+    log="$out/$name.seed$seed.log"
+    runs=$((runs + 1))
+    if timeout 600 "$build/pbx_prefetch_tb" +seed="$seed" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+      echo "pass: $name, seed $seed: $(grep '^summary' "$log" | cut -d' ' -f2-)"
+    else
+      echo "FAIL: $name, seed $seed, see $log"
+      grep -m 5 -E 'ERROR|FAIL|Error|FIGURE' "$log"
+      failures=$((failures + 1))
+    fi
+  done
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL: $failures of the prefetch runs or builds failed"
+  exit 1
+fi
+echo "PASS: $runs prefetch runs"
