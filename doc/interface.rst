@@ -250,9 +250,9 @@ Bucket writer and watermarks
 
 The ingest never stalls once a record is accepted. ``prim_ready`` is high only while every bucket, remote and loopback, has room for every record that can still be in flight, so the primitive link can carry one record in every ``core_clk`` cycle while the buckets drain.
 
-For an accepted record, the bucket writer writes the entry into the bucket of each owner. Into each bucket that the record does not own, it writes a watermark with the record's tag, but only when that bucket is empty and either the record's tag is at least 32 later than the last tag written to that bucket or nothing has been written to that bucket since the CORE reset. An accepted marker is written as a watermark with its tag into all four buckets.
+For an accepted record, the bucket writer writes the entry into the bucket of each owner. Into each bucket that the record does not own, it writes a watermark with the record's tag, but only when that bucket is empty and either the record's tag is at least 32 later than the last tag written to that bucket or nothing has been written to that bucket since the CORE reset. An accepted marker is written as a watermark with its tag into all four buckets. A bucket counts as empty when its free count, as the writer sees it, is the full depth and no write to it is pending.
 
-Whenever 256 ``core_clk`` cycles pass with no record or marker accepted, whether or not ``prim_valid`` is high, the last accepted tag is written again as a watermark into every empty bucket, and the count starts again. After a CORE reset there is no last tag, and no such watermark is written until a record or marker has been accepted.
+Whenever 256 ``core_clk`` cycles pass with no record or marker written by the bucket writer (which writes a fixed 5 cycles after the transfer), whether or not ``prim_valid`` is high, the last accepted tag is written again as a watermark into every empty bucket, and the count starts again. After a CORE reset there is no last tag, and no such watermark is written until a record or marker has been accepted.
 
 Resets
 ------
@@ -267,7 +267,7 @@ Both resets may be asserted at any time, asynchronously, and must stay low for a
    * - ``core_rst_n`` (this die)
      - ``prim_ready`` falls first, then the CORE logic is reset. Records accepted in the last cycles before that are discarded. ``bin_valid`` falls. Every two-clock store of this die (remote buckets and ingress queues) is emptied on both sides before either side uses it again. The ring stop keeps passing flits through. Entry flits for this die are dropped, and a credit is returned for each record or watermark among them and for each record or watermark entry that was queued. The sender's credit counters, the ring stages and ``ring_error`` keep their state. The map is unchanged. The merge's stored watermarks become invalid.
    * - ``ring_rst_n`` (all dies)
-     - The ring stages send idle flits, flits that arrive are discarded, credit counters and owed credits are zero, no die is hungry and ``ring_error`` is cleared. The remote buckets and ingress queues are emptied on both sides. On the CORE side ``prim_ready`` is low while the reset lasts, and the merge's stored watermarks for the three remote sources become invalid. The loopback bucket, the ingest and the map keep their state.
+     - The ring stages send idle flits, flits that arrive are discarded, credit counters and owed credits are zero, no die is hungry and ``ring_error`` is cleared. The remote buckets and ingress queues are emptied on both sides. On the CORE side ``prim_ready`` is low while the reset lasts, and the merge's stored watermarks for the three remote sources become invalid. Copies for remote buckets of records still in the ingest are discarded. The loopback bucket, the loopback copies, the ingest and the map keep their state.
 
 No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the fourth ``core_clk`` edge after either reset falls, at the latest, until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives.
 
