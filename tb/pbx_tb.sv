@@ -1,0 +1,2521 @@
+// Ponza-PBX top-level testbench
+`timescale 1ns/1ps
+// The core_clk period is a plusarg, so Verilator can't prove the clock delays nonzero
+// verilator lint_off ZERODLY
+
+module pbx_tb;
+
+  localparam realtime RING_PERIOD = 1.0;
+  localparam realtime SCAN_PERIOD = 10.0;
+  localparam realtime SAMPLE_LEAD = 0.02;
+  localparam realtime DRIVE_LAG = 0.05;
+  localparam int QUEUE_DEPTH = 64;
+  localparam int BUCKET_DEPTH = 128;
+  localparam int LINK_LEAD = 512;
+  localparam int HISTORY = 32;
+  localparam int MAX_REPORTS = 40;
+
+  // Stream geometry modes
+  localparam int GEOMETRY_MIXED = 0;
+  localparam int GEOMETRY_LOCAL = 1;
+  localparam int GEOMETRY_LOCAL_PAIR = 2;
+  localparam int GEOMETRY_REMOTE = 3;
+  localparam int GEOMETRY_WITH_LOCAL = 4;
+  localparam int GEOMETRY_REMOTE_ANY = 5;
+
+  // Ring slot policies of the die model
+  localparam int SLOT_NORMAL = 0;
+  localparam int SLOT_GRANT = 1;
+  localparam int SLOT_FLOOD = 2;
+
+  // Model queue item kinds
+  localparam int ITEM_RECORD = 0;
+  localparam int ITEM_WATERMARK = 1;
+
+  typedef struct {
+    int           serial;
+    logic [1:0]   origin;
+    logic         ghost;
+    logic         sizing;
+    logic [255:0] data;
+    logic [191:0] entry;
+    logic [3:0]   mask;
+  } prim_item_t;
+
+  typedef struct {
+    int           die;
+    logic         marker;
+    logic [15:0]  tag;
+    logic [191:0] entry;
+    logic         optional;
+  } copy_t;
+
+  typedef struct {
+    logic [191:0] entry;
+    logic         optional;
+    logic         sizing;
+    int           source;
+    realtime      accepted_at;
+  } expect_t;
+
+  typedef struct {
+    int           sender;
+    int           kind;
+    logic [191:0] entry;
+  } model_item_t;
+
+  typedef struct {
+    int           die;
+    int           at;
+  } arrival_t;
+
+  typedef struct {
+    int           die;
+    logic [15:0]  tag;
+    realtime      at;
+  } watermark_t;
+
+  typedef struct {
+    logic [223:0] flit;
+    int           sender;
+    logic         error_flit;
+  } config_item_t;
+
+  typedef struct {
+    logic [223:0] flit;
+    logic         pass;
+    logic         care;
+    logic         granted;
+    logic         throttled;
+    logic         matched;
+  } slot_t;
+
+  // Ports
+  logic         core_clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [1:0]   die_id = 2'd0;
+  logic         prim_valid = 1'b0;
+  logic         prim_ready;
+  logic [255:0] prim_data = '0;
+  logic         bin_valid;
+  logic         bin_ready = 1'b0;
+  logic [191:0] bin_data;
+  logic [223:0] ring_in_flit = '0;
+  logic [223:0] ring_out_flit;
+  logic         ring_error;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         scan_trigger = 1'b0;
+  logic [7:0]   scan_core_in = '0;
+  logic [7:0]   scan_core_out;
+  logic [3:0]   scan_ring_in = '0;
+  logic [3:0]   scan_ring_out;
+
+  pbx dut (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .die_id        (die_id),
+    .prim_valid    (prim_valid),
+    .prim_ready    (prim_ready),
+    .prim_data     (prim_data),
+    .bin_valid     (bin_valid),
+    .bin_ready     (bin_ready),
+    .bin_data      (bin_data),
+    .ring_in_flit  (ring_in_flit),
+    .ring_out_flit (ring_out_flit),
+    .ring_error    (ring_error),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_trigger  (scan_trigger),
+    .scan_core_in  (scan_core_in),
+    .scan_core_out (scan_core_out),
+    .scan_ring_in  (scan_ring_in),
+    .scan_ring_out (scan_ring_out)
+  );
+
+  // Run selection
+  string test_name = "workload";
+  real core_period = 0.888888;
+  realtime core_high;
+  realtime core_low;
+  logic scan_clock_on = 1'b0;
+  logic trace = 1'b0;
+
+  // Failure reporting
+  int errors = 0;
+
+  // Random numbers, one generator per process
+  logic [31:0] seed_core = 32'h1234_5679;
+  logic [31:0] seed_ring = 32'h0badc0de;
+  logic [31:0] seed_stream = 32'h7e57_1e55;
+  logic [31:0] seed_run = 32'h5eed_0001;
+
+  // Clocks, with the ports sampled just before every rising edge
+  logic         seen_prim_valid, seen_prim_ready, seen_bin_valid, seen_bin_ready, seen_core_rst_n, seen_ring_rst_n;
+  logic [255:0] seen_prim_data;
+  logic [191:0] seen_bin_data;
+  logic [223:0] seen_ring_out;
+  logic         seen_ring_error, ring_seen_reset_n;
+
+  // Ownership map as configured in the block
+  int         map_columns = 16;
+  int         map_rows = 16;
+  int         map_entries = 256;
+  logic       map_known = 1'b0;
+  logic [1:0] map_owner [512];
+  int         tile_list [4][512];
+  int         tile_count [4];
+  int         pair_list [4][4][512];
+  int         pair_count [4][4];
+
+  // Global draw stream, one item per tag
+  prim_item_t stream [$];
+  int         first_serial = 0;
+  logic       stream_stop = 1'b1;
+  int         origin_weight [4] = '{1, 1, 1, 1};
+  int         local_geometry = GEOMETRY_MIXED;
+  int         model_geometry = GEOMETRY_WITH_LOCAL;
+  logic [1:0] remote_target = 2'd0;
+  int         pair_share = 4;
+
+  // Scoreboard of the binner link
+  expect_t      bin_expect [int];
+  logic         have_bin_last = 1'b0;
+  logic [15:0]  bin_last;
+  int           bin_delivered = 0;
+  int           delivered_from [4] = '{0, 0, 0, 0};
+  logic [255:0] sizing_record;
+
+  // Scoreboard of this die's copies for the three other dies, bucket order
+  copy_t        copies [$];
+  logic         have_sent_tag [3] = '{1'b0, 1'b0, 1'b0};
+  logic [15:0]  sent_tag [3];
+  bit           accepted_now [int];
+  bit           accepted_before [int];
+  int           before_valid_until = -1;
+  bit           refresh_tag [int];
+  watermark_t   watermark_log [$];
+  int           ring_records = 0;
+  int           ring_watermarks = 0;
+
+  // Core-side state
+  logic         check_core = 1'b0;
+  logic         core_sample_ok = 1'b0;
+  int           core_cycle = 0;
+  logic         source_on = 1'b0;
+  int           source_rate = 256;
+  logic         markers_only = 1'b0;
+  int           marker_gap = 64;
+  logic         offer_valid = 1'b0;
+  logic         offer_marker = 1'b0;
+  logic [255:0] offer_data = '0;
+  int           offer_index = 0;
+  int           link_next = 0;
+  int           last_item_serial = 0;
+  logic         need_marker = 1'b0;
+  int           bin_mode = 0;
+  int           bin_rate = 256;
+  logic         prev_both_high = 1'b0;
+  logic         reset_fell = 1'b0;
+  int           reset_edges = 0;
+  int           core_reset_edges = 0;
+  int           release_edges = 0;
+  logic         waiting_ready = 1'b0;
+  logic         episode_core = 1'b1;
+  logic         ready_reported = 1'b0;
+  logic         core_reset_pending = 1'b0;
+  logic         ring_reset_pending = 1'b0;
+  int           remote_optional_until = -1;
+  logic         last_seen_ok = 1'b0;
+  logic         last_bin_valid = 1'b0;
+  logic         last_bin_ready = 1'b0;
+  logic         last_core_rst_n = 1'b0;
+  logic [191:0] last_bin_data = '0;
+  logic         have_last_tag = 1'b0;
+  logic [15:0]  last_accepted_tag = '0;
+  realtime      last_accepted_time = 0.0;
+  int           idle_edges = 0;
+  int           accepted_records = 0;
+  int           accepted_markers = 0;
+  logic         measure_core = 1'b0;
+  int           measured_core_cycles = 0;
+  int           window_prim = 0;
+  int           window_bin = 0;
+  int           lookahead = 64;
+
+  // Ring-side state
+  logic         check_ring = 1'b0;
+  logic         ring_sample_ok = 1'b0;
+  int           ring_cycle = 0;
+  slot_t        history [HISTORY];
+  logic         model_on = 1'b0;
+  logic         ring_reset_on = 1'b0;
+  int           ring_guard = 0;
+  int           model_next [3] = '{0, 0, 0};
+  model_item_t  model_queue [$];
+  int           model_credit [3] = '{0, 0, 0};
+  int           model_lead [3] = '{256, 256, 256};
+  int           model_step = 4;
+  int           model_last_written [3] = '{0, 0, 0};
+  int           last_send [3] = '{0, 0, 0};
+  logic         need_watermark [3] = '{1'b1, 1'b1, 1'b1};
+  logic         hold_watermarks [3] = '{1'b0, 1'b0, 1'b0};
+  logic         violate [3] = '{1'b0, 1'b0, 1'b0};
+  logic         burst_optional [3] = '{1'b0, 1'b0, 1'b0};
+  int           sent_entries [3] = '{0, 0, 0};
+  int           sent_records [3] = '{0, 0, 0};
+  int           returned [3] = '{0, 0, 0};
+  int           optional_credits [3] = '{0, 0, 0};
+  int           map_sent [3] = '{0, 0, 0};
+  logic         drain_mode = 1'b0;
+  int           model_refresh = 128;
+  arrival_t     receiver_held [$];
+  int           owed_to [3] = '{0, 0, 0};
+  int           last_credit_field [3] = '{-100, -100, -100};
+  logic         receiver_stall [3] = '{1'b0, 1'b0, 1'b0};
+  int           receiver_delay = 4;
+  int           credit_turn = 0;
+  int           sender_credit [3] = '{0, 0, 0};
+  int           sender_sent [3] = '{0, 0, 0};
+  config_item_t config_queue [$];
+  int           slot_mode = SLOT_NORMAL;
+  int           pass_rate = 64;
+  int           send_rate = 128;
+  int           busy_run = 0;
+  int           throttle_until = -1;
+  int           grant_threshold = 40;
+  int           grants_in_flight = 0;
+  int           next_sender = 0;
+  int           credit_noise = 0;
+  logic         hungry_on = 1'b0;
+  logic [1:0]   hungry_die = 2'd0;
+  int           hungry_self_rate = 0;
+  int           hungry_run = 0;
+  logic         throttle_check = 1'b0;
+  logic         error_allowed = 1'b0;
+  logic         error_armed = 1'b0;
+  logic         error_reported = 1'b0;
+  logic         reset_idle_reported = 1'b0;
+  int           last_credit_sent = -100;
+  int           last_inject = -1000;
+  int           previous_inject = -1000;
+  int           inject_run = 0;
+  int           free_run = 0;
+  int           max_free_run = 0;
+  int           runs_of_seven = 0;
+  int           hungry_fields = 0;
+  int           injections = 0;
+  int           pass_count = 0;
+  int           max_pass = 0;
+  int           ring_reset_edges = 0;
+  logic         ring_prev_high = 1'b0;
+  logic         measure_ring = 1'b0;
+  int           measured_ring_cycles = 0;
+  int           window_ring = 0;
+
+  // Keep the bench steps as class methods, so Verilator compiles each once instead of inlining it at every call
+  class bench;
+
+    static function void fail(string message);
+      errors++;
+      if (errors <= MAX_REPORTS)
+        $display("BENCH FAIL %0.3f ns %s: %s", $realtime, test_name, message);
+    endfunction
+
+    static function void note(string message);
+      $display("bench %0.3f ns %s: %s", $realtime, test_name, message);
+    endfunction
+
+    static function logic [31:0] shuffle(logic [31:0] value);
+      logic [31:0] x;
+      x = value;
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      return x;
+    endfunction
+
+    static function int rand_core(int range);
+      seed_core = shuffle(seed_core);
+      return int'(seed_core >> 1) % range;
+    endfunction
+
+    static function int rand_ring(int range);
+      seed_ring = shuffle(seed_ring);
+      return int'(seed_ring >> 1) % range;
+    endfunction
+
+    static function int rand_stream(int range);
+      seed_stream = shuffle(seed_stream);
+      return int'(seed_stream >> 1) % range;
+    endfunction
+
+    static function int rand_run(int range);
+      seed_run = shuffle(seed_run);
+      return int'(seed_run >> 1) % range;
+    endfunction
+
+    static function logic [255:0] wide_random(int stream_id);
+      logic [255:0] value;
+      for (int i = 0; i < 8; i++) begin
+        case (stream_id)
+          0: begin seed_core = shuffle(seed_core); value[i*32 +: 32] = seed_core; end
+          1: begin seed_ring = shuffle(seed_ring); value[i*32 +: 32] = seed_ring; end
+          default: begin seed_stream = shuffle(seed_stream); value[i*32 +: 32] = seed_stream; end
+        endcase
+      end
+      return value;
+    endfunction
+
+    // Tag order
+    static function logic tag_later(logic [15:0] a, logic [15:0] b);
+      logic [15:0] d;
+      d = a - b;
+      return d != 16'd0 && d < 16'd32768;
+    endfunction
+
+    static function logic tag_at_or_after(logic [15:0] a, logic [15:0] b);
+      logic [15:0] d;
+      d = a - b;
+      return d < 16'd32768;
+    endfunction
+
+    static function logic [1:0] die_plus(int offset);
+      return 2'(int'(die_id) + offset);
+    endfunction
+
+    static task sample_core();
+      seen_prim_valid = prim_valid;
+      seen_prim_ready = prim_ready;
+      seen_prim_data = prim_data;
+      seen_bin_valid = bin_valid;
+      seen_bin_ready = bin_ready;
+      seen_bin_data = bin_data;
+      seen_core_rst_n = core_rst_n;
+      seen_ring_rst_n = ring_rst_n;
+    endtask
+
+    static task sample_ring();
+      seen_ring_out = ring_out_flit;
+      seen_ring_error = ring_error;
+      ring_seen_reset_n = ring_rst_n;
+    endtask
+
+    static function logic [1:0] pattern_owner(int pattern, int index);
+      int column;
+      int row;
+      column = index % map_columns;
+      row = index / map_columns;
+      case (pattern)
+        1: return 2'(((column >> 2) + (row >> 2) + 1) & 3);
+        2: return 2'(((column >> 1) + 3 * (row >> 1) + (row & 1)) & 3);
+        default: return die_id;
+      endcase
+    endfunction
+
+    static function void set_map(int pattern);
+      for (int i = 0; i < 512; i++)
+        map_owner[i] = pattern_owner(pattern, i);
+      for (int d = 0; d < 4; d++) begin
+        tile_count[d] = 0;
+        for (int e = 0; e < 4; e++)
+          pair_count[d][e] = 0;
+      end
+      for (int i = 0; i < map_entries; i++) begin
+        logic [1:0] here;
+        logic [1:0] right;
+        here = map_owner[i];
+        tile_list[here][tile_count[here]] = i;
+        tile_count[here]++;
+        if (i % map_columns != map_columns - 1) begin
+          right = map_owner[i + 1];
+          pair_list[here][right][pair_count[here][right]] = i;
+          pair_count[here][right]++;
+        end
+      end
+    endfunction
+
+    // Build the entry of a record from the map
+    static function int min3(int a, int b, int c);
+      int m;
+      m = a < b ? a : b;
+      return m < c ? m : c;
+    endfunction
+
+    static function int max3(int a, int b, int c);
+      int m;
+      m = a > b ? a : b;
+      return m > c ? m : c;
+    endfunction
+
+    static function int clamp_to(int value, int last);
+      return value > last ? last : value;
+    endfunction
+
+    static function logic [191:0] record_entry(logic [255:0] record);
+      logic [191:0] entry;
+      int col_min, col_max, row_min, row_max;
+      col_min = clamp_to(min3(int'(record[47:32]), int'(record[79:64]), int'(record[111:96])) >> 6, map_columns - 1);
+      col_max = clamp_to(max3(int'(record[47:32]), int'(record[79:64]), int'(record[111:96])) >> 6, map_columns - 1);
+      row_min = clamp_to(min3(int'(record[63:48]), int'(record[95:80]), int'(record[127:112])) >> 6, map_rows - 1);
+      row_max = clamp_to(max3(int'(record[63:48]), int'(record[95:80]), int'(record[127:112])) >> 6, map_rows - 1);
+      entry = '0;
+      entry[15:0] = record[15:0];
+      entry[22:18] = 5'(col_min);
+      entry[27:23] = 5'(col_max);
+      entry[32:28] = 5'(row_min);
+      entry[37:33] = 5'(row_max);
+      entry[133:38] = record[127:32];
+      entry[191:134] = record[185:128];
+      return entry;
+    endfunction
+
+    static function logic [3:0] owner_mask(logic [191:0] entry);
+      logic [3:0] mask;
+      mask = '0;
+      for (int row = int'(entry[32:28]); row <= int'(entry[37:33]); row++)
+        for (int column = int'(entry[22:18]); column <= int'(entry[27:23]); column++)
+          mask[map_owner[row * map_columns + column]] = 1'b1;
+      return mask;
+    endfunction
+
+    // Pack vertices as record bits 127:32
+    static function logic [95:0] pack_vertices(int x0, int y0, int x1, int y1, int x2, int y2);
+      return {16'(y2), 16'(x2), 16'(y1), 16'(x1), 16'(y0), 16'(x0)};
+    endfunction
+
+    static function logic [95:0] vertices_in_tiles(int tile_a, int tile_b);
+      int xa, ya, xb, yb;
+      xa = (tile_a % map_columns) * 64;
+      ya = (tile_a / map_columns) * 64;
+      xb = (tile_b % map_columns) * 64;
+      yb = (tile_b / map_columns) * 64;
+      if (rand_stream(2) == 0)
+        return pack_vertices(xa + rand_stream(64), ya + rand_stream(64), xb + rand_stream(64), yb + rand_stream(64),
+                             xa + rand_stream(64), ya + rand_stream(64));
+      return pack_vertices(xb + rand_stream(64), yb + rand_stream(64), xa + rand_stream(64), ya + rand_stream(64),
+                           xb + rand_stream(64), yb + rand_stream(64));
+    endfunction
+
+    static function logic [95:0] single_tile(logic [1:0] owner);
+      int tile;
+      if (tile_count[owner] == 0)
+        return pack_vertices(0, 0, 0, 0, 0, 0);
+      tile = tile_list[owner][rand_stream(tile_count[owner])];
+      return vertices_in_tiles(tile, tile);
+    endfunction
+
+    static function logic [95:0] tile_pair(logic [1:0] left, logic [1:0] right);
+      int tile;
+      if (pair_count[left][right] == 0)
+        return single_tile(left);
+      tile = pair_list[left][right][rand_stream(pair_count[left][right])];
+      return vertices_in_tiles(tile, tile + 1);
+    endfunction
+
+    static function logic [95:0] random_box();
+      int width, height, x, y, pick;
+      pick = rand_stream(16);
+      if (pick == 0)
+        return pack_vertices(rand_stream(65536), rand_stream(65536), rand_stream(65536), rand_stream(65536),
+                             rand_stream(65536), rand_stream(65536));
+      width = pick < 10 ? 1 + rand_stream(200) : 1 + rand_stream(map_columns * 64);
+      height = pick < 10 ? 1 + rand_stream(200) : 1 + rand_stream(map_rows * 64);
+      x = rand_stream(map_columns * 64 + 64);
+      y = rand_stream(map_rows * 64 + 64);
+      return pack_vertices(x + rand_stream(width), y + rand_stream(height), x + rand_stream(width),
+                           y + rand_stream(height), x + rand_stream(width), y + rand_stream(height));
+    endfunction
+
+    static function logic [95:0] mixed_geometry();
+      int pick;
+      pick = rand_stream(10);
+      if (pick < 4)
+        return single_tile(2'(rand_stream(4)));
+      if (pick < 6)
+        return tile_pair(2'(rand_stream(4)), 2'(rand_stream(4)));
+      return random_box();
+    endfunction
+
+    static function logic [95:0] choose_geometry(int mode, logic [1:0] origin);
+      case (mode)
+        GEOMETRY_LOCAL: return single_tile(die_id);
+        GEOMETRY_LOCAL_PAIR:
+          if (rand_stream(pair_share) == 0)
+            return tile_pair(die_id, die_plus(1));
+          else
+            return single_tile(die_id);
+        GEOMETRY_REMOTE: return single_tile(remote_target);
+        GEOMETRY_REMOTE_ANY:
+          if (rand_stream(3) == 0)
+            return tile_pair(die_plus(2), die_plus(3));
+          else
+            return single_tile(die_plus(2 + rand_stream(2)));
+        GEOMETRY_WITH_LOCAL:
+          case (rand_stream(10))
+            0, 1, 2, 3: return single_tile(die_id);
+            4, 5: return tile_pair(die_id, origin);
+            6: return tile_pair(origin, die_id);
+            default: return mixed_geometry();
+          endcase
+        default: return mixed_geometry();
+      endcase
+    endfunction
+
+    static function prim_item_t new_item(int serial, logic [1:0] origin, logic ghost);
+      prim_item_t item;
+      item.serial = serial;
+      item.origin = origin;
+      item.ghost = ghost;
+      item.sizing = 1'b0;
+      item.data = wide_random(2);
+      item.data[15:0] = 16'(serial);
+      item.data[16] = 1'b0;
+      item.entry = '0;
+      item.mask = '0;
+      return item;
+    endfunction
+
+    static function void generate_item();
+      prim_item_t item;
+      int total, pick, offset;
+      total = origin_weight[0] + origin_weight[1] + origin_weight[2] + origin_weight[3];
+      pick = rand_stream(total);
+      offset = 0;
+      while (pick >= origin_weight[offset]) begin
+        pick -= origin_weight[offset];
+        offset++;
+      end
+      item = new_item(first_serial + stream.size(), die_plus(offset), 1'b0);
+      item.data[127:32] = choose_geometry(offset == 0 ? local_geometry : model_geometry, item.origin);
+      item.entry = record_entry(item.data);
+      item.mask = owner_mask(item.entry);
+      stream.push_back(item);
+    endfunction
+
+    static function void push_ghost();
+      stream.push_back(new_item(first_serial + stream.size(), die_plus(1), 1'b1));
+    endfunction
+
+    static function void push_local_record(logic [95:0] vertices);
+      prim_item_t item;
+      item = new_item(first_serial + stream.size(), die_id, 1'b0);
+      item.data[127:32] = vertices;
+      item.entry = record_entry(item.data);
+      item.mask = owner_mask(item.entry);
+      stream.push_back(item);
+    endfunction
+
+    static function string hex_tag(logic [15:0] tag);
+      return $sformatf("%04h", tag);
+    endfunction
+
+    static function int mandatory_bin();
+      int count;
+      count = 0;
+      foreach (bin_expect[tag])
+        if (!bin_expect[tag].optional)
+          count++;
+      return count;
+    endfunction
+
+    // Records of this die still due on bin_data, an upper bound on the loopback bucket
+    static function int local_pending();
+      int count;
+      count = 0;
+      foreach (bin_expect[tag])
+        if (bin_expect[tag].source == int'(die_id))
+          count++;
+      return count;
+    endfunction
+
+    static function int mandatory_copies();
+      int count;
+      count = 0;
+      foreach (copies[k])
+        if (!copies[k].optional)
+          count++;
+      return count;
+    endfunction
+
+    static function void expect_bin(logic [191:0] entry, logic optional, int source);
+      int tag;
+      tag = int'(entry[15:0]);
+      if (bin_expect.exists(tag))
+        fail($sformatf("two live records with tag %s", hex_tag(entry[15:0])));
+      bin_expect[tag] = '{entry: entry, optional: optional, sizing: 1'b0, source: source, accepted_at: $realtime};
+    endfunction
+
+    static function void make_all_optional(logic local_too);
+      foreach (bin_expect[tag])
+        if (local_too || bin_expect[tag].source != int'(die_id))
+          bin_expect[tag].optional = 1'b1;
+      foreach (copies[k])
+        copies[k].optional = 1'b1;
+      for (int i = 0; i < 3; i++)
+        have_sent_tag[i] = 1'b0;
+    endfunction
+
+    static function void drop_optional();
+      int tags [$];
+      foreach (bin_expect[tag])
+        if (bin_expect[tag].optional)
+          tags.push_back(tag);
+      foreach (tags[k])
+        bin_expect.delete(tags[k]);
+      begin
+        copy_t kept [$];
+        foreach (copies[k])
+          if (!copies[k].optional)
+            kept.push_back(copies[k]);
+        copies = kept;
+      end
+    endfunction
+
+    // Learn the map size from a full-screen record
+    static function void calibrate(logic [191:0] entry);
+      int columns, rows;
+      columns = int'(entry[27:23]) + 1;
+      rows = int'(entry[37:33]) + 1;
+      if (entry[22:18] != 5'd0 || entry[32:28] != 5'd0)
+        fail($sformatf("full-screen record starts at column %0d row %0d", entry[22:18], entry[32:28]));
+      if (!((columns == 32 && rows == 16) || (columns == 16 && (rows == 4 || rows == 8 || rows == 16)))) begin
+        fail($sformatf("full-screen record gives %0d columns and %0d rows, no map size has them", columns, rows));
+        columns = 16;
+        rows = 16;
+      end
+      map_columns = columns;
+      map_rows = rows;
+      map_entries = columns * rows;
+      map_known = 1'b1;
+      note($sformatf("map of %0d entries, %0d columns by %0d rows", map_entries, map_columns, map_rows));
+      if (entry != record_entry(sizing_record))
+        fail($sformatf("full-screen record entry %h, expected %h", entry, record_entry(sizing_record)));
+    endfunction
+
+    // Check an entry on bin_data
+    static function void bin_deliver(logic [191:0] entry);
+      int tag;
+      tag = int'(entry[15:0]);
+      if (trace)
+        note($sformatf("bin_data %h", entry));
+      if (entry[17:16] != 2'd0) begin
+        fail($sformatf("bin_data carries an entry of kind %0d, tag %s", entry[17:16], hex_tag(entry[15:0])));
+        return;
+      end
+      if (!bin_expect.exists(tag)) begin
+        fail($sformatf("bin_data carries tag %s that no owner expects here", hex_tag(entry[15:0])));
+        return;
+      end
+      if (have_bin_last && !tag_later(entry[15:0], bin_last))
+        fail($sformatf("bin_data tag %s after %s, out of draw order", hex_tag(entry[15:0]), hex_tag(bin_last)));
+      if (bin_expect[tag].sizing)
+        calibrate(entry);
+      else if (entry != bin_expect[tag].entry)
+        fail($sformatf("bin_data tag %s is %h, expected %h", hex_tag(entry[15:0]), entry, bin_expect[tag].entry));
+      begin
+        int skipped [$];
+        foreach (bin_expect[other])
+          if (tag_later(entry[15:0], 16'(other))) begin
+            if (!bin_expect[other].optional)
+              fail($sformatf("bin_data tag %s left before tag %s from die %0d", hex_tag(entry[15:0]),
+                             hex_tag(16'(other)), bin_expect[other].source));
+            skipped.push_back(other);
+          end
+        foreach (skipped[k])
+          bin_expect.delete(skipped[k]);
+      end
+      delivered_from[bin_expect[tag].source]++;
+      bin_expect.delete(tag);
+      have_bin_last = 1'b1;
+      bin_last = entry[15:0];
+      bin_delivered++;
+    endfunction
+
+    static function logic tag_accepted(logic [15:0] tag);
+      if (accepted_now.exists(int'(tag)))
+        return 1'b1;
+      return (before_valid_until < 0 || ring_cycle <= before_valid_until) && accepted_before.exists(int'(tag));
+    endfunction
+
+    static function int first_mandatory(int i);
+      foreach (copies[k])
+        if (copies[k].die == i && !copies[k].optional)
+          return k;
+      return -1;
+    endfunction
+
+    static function int first_copy(int i);
+      foreach (copies[k])
+        if (copies[k].die == i)
+          return k;
+      return -1;
+    endfunction
+
+    static function int count_copies(int i);
+      int count;
+      count = 0;
+      foreach (copies[k])
+        if (copies[k].die == i)
+          count++;
+      return count;
+    endfunction
+
+    static function void push_copy(int i, logic marker, logic [15:0] tag, logic [191:0] entry, logic optional);
+      copy_t item;
+      item.die = i;
+      item.marker = marker;
+      item.tag = tag;
+      item.entry = entry;
+      item.optional = optional;
+      copies.push_back(item);
+    endfunction
+
+    // Check a flit this die sent to die (die_id + 1 + i)
+    static function void copy_arrives(int i, logic [191:0] entry);
+      int found;
+      logic [15:0] tag;
+      logic is_mark;
+      tag = entry[15:0];
+      is_mark = entry[17:16] == 2'd1;
+      if (entry[17:16] > 2'd1) begin
+        fail($sformatf("entry of kind %0d sent to die %0d", entry[17:16], die_plus(1 + i)));
+        return;
+      end
+      if (is_mark && entry[191:18] != '0)
+        fail($sformatf("watermark %s to die %0d has nonzero bits %h", hex_tag(tag), die_plus(1 + i), entry[191:18]));
+      found = -1;
+      foreach (copies[k]) begin
+        if (copies[k].die != i)
+          continue;
+        if (copies[k].marker == is_mark && copies[k].tag == tag) begin
+          found = k;
+          break;
+        end
+        if (!copies[k].optional)
+          break;
+      end
+      if (is_mark) begin
+        watermark_t logged;
+        logged.die = i;
+        logged.tag = tag;
+        logged.at = $realtime;
+        watermark_log.push_back(logged);
+        ring_watermarks++;
+      end else
+        ring_records++;
+      if (found >= 0) begin
+        if (!is_mark && entry != copies[found].entry)
+          fail($sformatf("record %s to die %0d is %h, expected %h", hex_tag(tag), die_plus(1 + i), entry,
+                         copies[found].entry));
+        for (int k = found; k >= 0; k--)
+          if (copies[k].die == i)
+            copies.delete(k);
+      end else if (!is_mark) begin
+        int head;
+        head = first_copy(i);
+        if (head >= 0)
+          fail($sformatf("record %s to die %0d out of order or unexpected, next expected is %s %s", hex_tag(tag),
+                         die_plus(1 + i), copies[head].marker ? "marker watermark" : "record",
+                         hex_tag(copies[head].tag)));
+        else
+          fail($sformatf("record %s to die %0d was not expected", hex_tag(tag), die_plus(1 + i)));
+      end else begin
+        if (!tag_accepted(tag))
+          fail($sformatf("watermark %s to die %0d carries a tag not accepted since the last CORE reset", hex_tag(tag),
+                         die_plus(1 + i)));
+        else if (have_sent_tag[i] && !tag_at_or_after(tag, sent_tag[i]))
+          fail($sformatf("watermark %s to die %0d is older than the entry %s before it", hex_tag(tag), die_plus(1 + i),
+                         hex_tag(sent_tag[i])));
+        else if (first_mandatory(i) >= 0 && !tag_later(copies[first_mandatory(i)].tag, tag))
+          fail($sformatf("watermark %s to die %0d is not older than the pending entry %s", hex_tag(tag),
+                         die_plus(1 + i),
+                         hex_tag(copies[first_mandatory(i)].tag)));
+        else if (have_sent_tag[i] && 16'(tag - sent_tag[i]) < 16'd32 && !refresh_tag.exists(int'(tag)))
+          fail($sformatf("watermark %s to die %0d only %0d tags after %s and not an idle refresh", hex_tag(tag),
+                         die_plus(1 + i), 16'(tag - sent_tag[i]), hex_tag(sent_tag[i])));
+      end
+      while (first_copy(i) >= 0 && copies[first_copy(i)].optional && !tag_later(copies[first_copy(i)].tag, tag))
+        copies.delete(first_copy(i));
+      have_sent_tag[i] = 1'b1;
+      sent_tag[i] = tag;
+    endfunction
+
+    static function logic [223:0] make_flit(logic [1:0] kind, logic [1:0] destination, logic [1:0] source,
+                                               logic [191:0] entry);
+      logic [223:0] flit;
+      flit = '0;
+      flit[1:0] = kind;
+      flit[3:2] = destination;
+      flit[5:4] = source;
+      flit[223:32] = entry;
+      return flit;
+    endfunction
+
+    // Mark what a reset may discard
+    static function void core_reset_begin();
+      core_reset_pending = 1'b1;
+      need_marker = 1'b1;
+      make_all_optional(1'b1);
+      accepted_before = accepted_now;
+      accepted_now.delete();
+      before_valid_until = -1;
+      refresh_tag.delete();
+      have_last_tag = 1'b0;
+    endfunction
+
+    static function void core_reset_end();
+      before_valid_until = ring_cycle + 8;
+    endfunction
+
+    static function void ring_reset_begin();
+      ring_reset_on = 1'b1;
+      ring_reset_pending = 1'b1;
+      model_queue.delete();
+      receiver_held.delete();
+      for (int i = 0; i < 3; i++) begin
+        owed_to[i] = 0;
+        model_credit[i] = 0;
+        sender_credit[i] = 0;
+        sender_sent[i] = 0;
+        sent_entries[i] = 0;
+        sent_records[i] = 0;
+        returned[i] = 0;
+        optional_credits[i] = 0;
+        map_sent[i] = 0;
+        need_watermark[i] = 1'b1;
+        last_send[i] = ring_cycle;
+        last_credit_field[i] = -100;
+      end
+      config_queue.delete();
+      grants_in_flight = 0;
+      busy_run = 0;
+      throttle_until = -1;
+      for (int k = 0; k < HISTORY; k++)
+        history[k].care = 1'b0;
+      make_all_optional(1'b0);
+      error_reported = 1'b0;
+      reset_idle_reported = 1'b0;
+    endfunction
+
+    static function void ring_reset_end();
+      ring_reset_on = 1'b0;
+      ring_guard = 8;
+    endfunction
+
+    static function logic remote_optional_now();
+      return core_reset_pending || !core_rst_n || ring_cycle <= remote_optional_until;
+    endfunction
+
+    // Offer records and markers
+    static function logic is_local_record(int index);
+      return stream[index].origin == die_id && !stream[index].ghost && !markers_only;
+    endfunction
+
+    static function void present_marker(int index);
+      offer_valid = 1'b1;
+      offer_marker = 1'b1;
+      offer_index = index;
+      offer_data = wide_random(0);
+      offer_data[15:0] = 16'(stream[index].serial);
+      offer_data[16] = 1'b1;
+      last_item_serial = stream[index].serial;
+      link_next = index + 1;
+    endfunction
+
+    static function void marker_over_run(int gap);
+      int last;
+      last = link_next;
+      while (last + 1 < stream.size() && stream[last + 1].serial <= last_item_serial + gap &&
+             !is_local_record(last + 1))
+        last++;
+      present_marker(last);
+    endfunction
+
+    static function void next_item();
+      if (link_next >= stream.size() || stream[link_next].serial > model_front() + LINK_LEAD)
+        return;
+      if (is_local_record(link_next)) begin
+        offer_valid = 1'b1;
+        offer_marker = 1'b0;
+        offer_index = link_next;
+        offer_data = stream[link_next].data;
+        last_item_serial = stream[link_next].serial;
+        link_next++;
+      end else if (markers_only)
+        marker_over_run(1 + rand_core(marker_gap));
+      else
+        marker_over_run(rand_core(4) == 0 ? 1 + rand_core(64) : 64);
+    endfunction
+
+    // Cover the record held across a CORE reset with the first marker
+    static function void post_reset_marker();
+      if (offer_valid && !offer_marker) begin
+        offer_data = wide_random(0);
+        offer_data[15:0] = 16'(stream[offer_index].serial);
+        offer_data[16] = 1'b1;
+        offer_marker = 1'b1;
+      end else if (!offer_valid) begin
+        if (link_next >= stream.size())
+          return;
+        if (is_local_record(link_next))
+          present_marker(link_next);
+        else
+          marker_over_run(64);
+      end
+      need_marker = 1'b0;
+    endfunction
+
+    // Find the last tag that every die model has passed
+    static function int model_front();
+      int front;
+      front = model_next[0];
+      for (int i = 1; i < 3; i++)
+        if (model_next[i] < front)
+          front = model_next[i];
+      return first_serial + front - 1;
+    endfunction
+
+    static function void fill_stream();
+      int needed;
+      needed = link_next;
+      for (int i = 0; i < 3; i++)
+        if (model_next[i] > needed)
+          needed = model_next[i];
+      needed += lookahead;
+      while (!stream_stop && stream.size() < needed)
+        generate_item();
+    endfunction
+
+    static function void accept_item(logic local_optional, logic remote_optional);
+      logic [15:0] tag;
+      tag = offer_data[15:0];
+      if (trace)
+        note($sformatf("accepted %s %s mask %b", offer_marker ? "marker" : "record", hex_tag(tag),
+                       offer_marker ? 4'b0 : stream[offer_index].mask));
+      if (offer_marker) begin
+        for (int i = 0; i < 3; i++)
+          push_copy(i, 1'b1, tag, '0, remote_optional);
+        accepted_markers++;
+      end else begin
+        if (stream[offer_index].sizing)
+          bin_expect[int'(tag)] = '{entry: '0, optional: 1'b0, sizing: 1'b1, source: int'(die_id),
+                                    accepted_at: $realtime};
+        else begin
+          if (stream[offer_index].mask[die_id])
+            expect_bin(stream[offer_index].entry, local_optional, int'(die_id));
+          for (int i = 0; i < 3; i++)
+            if (stream[offer_index].mask[die_plus(1 + i)])
+              push_copy(i, 1'b0, tag, stream[offer_index].entry, remote_optional);
+        end
+        accepted_records++;
+      end
+      if (core_reset_pending)
+        accepted_before[int'(tag)] = 1'b1;
+      else
+        accepted_now[int'(tag)] = 1'b1;
+      have_last_tag = 1'b1;
+      last_accepted_tag = tag;
+      last_accepted_time = $realtime;
+      offer_valid = 1'b0;
+    endfunction
+
+    // Check a core_clk edge with the values sampled just before it
+    static task core_monitor();
+      logic in_reset;
+      logic transfer;
+      in_reset = !seen_core_rst_n || !seen_ring_rst_n;
+      if (in_reset) begin
+        if (prev_both_high) begin
+          reset_fell = 1'b1;
+          reset_edges = 0;
+          core_reset_edges = 0;
+          ready_reported = 1'b0;
+          episode_core = 1'b0;
+        end
+        if (!seen_core_rst_n)
+          episode_core = 1'b1;
+        reset_edges++;
+        if (!seen_core_rst_n)
+          core_reset_edges++;
+        waiting_ready = 1'b1;
+        release_edges = 0;
+        if (reset_fell && reset_edges >= 4 && seen_prim_ready && !ready_reported) begin
+          fail($sformatf("prim_ready high at core_clk edge %0d after a reset fell", reset_edges));
+          ready_reported = 1'b1;
+        end
+        if (reset_fell && core_reset_edges >= 8 && seen_bin_valid && !ready_reported) begin
+          fail("bin_valid high 8 core_clk edges into a CORE reset");
+          ready_reported = 1'b1;
+        end
+      end else if (waiting_ready) begin
+        release_edges++;
+        if (seen_prim_ready) begin
+          waiting_ready = 1'b0;
+          reset_fell = 1'b0;
+          if (seen_prim_valid)
+            note($sformatf("%s %s offered when prim_ready rose, accepted at that edge",
+                           offer_marker ? "marker" : "record",
+                           hex_tag(seen_prim_data[15:0])));
+          if (core_reset_pending)
+            remote_optional_until = ring_cycle + 8;
+          core_reset_pending = 1'b0;
+          ring_reset_pending = 1'b0;
+        end else if (release_edges == 34 && (episode_core || local_pending() < 96)) begin
+          fail("prim_ready still low 33 core_clk cycles after the resets rose");
+        end
+      end
+      prev_both_high = !in_reset;
+
+      // Accept a primitive transfer
+      transfer = seen_prim_valid && seen_prim_ready;
+      if (transfer) begin
+        if (!offer_valid || seen_prim_data != offer_data)
+          fail("primitive transfer of data the source did not offer");
+        else
+          accept_item(!seen_core_rst_n || core_reset_pending,
+                      !seen_core_rst_n || !seen_ring_rst_n || core_reset_pending || ring_reset_pending);
+        if (measure_core)
+          window_prim++;
+      end
+      idle_edges = transfer ? 0 : idle_edges + 1;
+      if (idle_edges == 250 && have_last_tag)
+        refresh_tag[int'(last_accepted_tag)] = 1'b1;
+
+      // Check the binner link
+      if (seen_bin_valid && seen_bin_ready) begin
+        bin_deliver(seen_bin_data);
+        if (measure_core)
+          window_bin++;
+      end
+      if (last_seen_ok && last_bin_valid && !last_bin_ready && last_core_rst_n && seen_core_rst_n) begin
+        if (!seen_bin_valid)
+          fail("bin_valid fell without a transfer");
+        else if (seen_bin_data != last_bin_data)
+          fail($sformatf("bin_data changed without a transfer, tag %s to %s", hex_tag(last_bin_data[15:0]),
+                         hex_tag(seen_bin_data[15:0])));
+      end
+      last_seen_ok = 1'b1;
+      last_bin_valid = seen_bin_valid;
+      last_bin_ready = seen_bin_ready;
+      last_bin_data = seen_bin_data;
+      last_core_rst_n = seen_core_rst_n;
+      if (measure_core) begin
+        measured_core_cycles++;
+        if (measured_core_cycles == 1000)
+          measure_core = 1'b0;
+      end
+    endtask
+
+    static task core_drive();
+      // Drive bin_ready
+      case (bin_mode)
+        0: bin_ready = 1'b1;
+        1: bin_ready = 1'b0;
+        default: bin_ready = rand_core(256) < bin_rate;
+      endcase
+
+      // Offer the next record or marker
+      fill_stream();
+      if (need_marker && core_rst_n && source_on)
+        post_reset_marker();
+      if (!offer_valid && source_on && !need_marker && rand_core(256) < source_rate)
+        next_item();
+      prim_valid = offer_valid;
+      prim_data = offer_valid ? offer_data : wide_random(0);
+    endtask
+
+    // Receive this die's flits in the die models
+    static function logic same_flit(logic [223:0] a, logic [223:0] b);
+      return a[5:0] == b[5:0] && a[223:32] == b[223:32];
+    endfunction
+
+    static function void find_late_pass(logic [223:0] flit);
+      for (int back = 1; back < HISTORY; back++) begin
+        int index;
+        index = (ring_cycle - back) % HISTORY;
+        if (back != 4 && history[index].pass && !history[index].matched && same_flit(flit, history[index].flit)) begin
+          history[index].matched = 1'b1;
+          if (back > max_pass)
+            max_pass = back;
+          fail($sformatf("pass-through flit took %0d ring_clk cycles from launch to capture", back));
+          return;
+        end
+      end
+      fail($sformatf("flit %h on ring_out is neither this die's nor a pass-through flit", flit));
+    endfunction
+
+    static function void this_die_flit(logic [223:0] flit, logic throttled);
+      int i;
+      i = int'(2'(flit[3:2] - die_id - 2'd1));
+      if (trace)
+        note($sformatf("ring_out from this die %h", flit));
+      injections++;
+      previous_inject = last_inject;
+      last_inject = ring_cycle;
+      sender_credit[i]--;
+      sender_sent[i]++;
+      if (sender_credit[i] < 0)
+        fail($sformatf("entry flit to die %0d sent without a credit", flit[3:2]));
+      begin
+        arrival_t arrival;
+        arrival.die = i;
+        arrival.at = ring_cycle;
+        receiver_held.push_back(arrival);
+      end
+      copy_arrives(i, flit[223:32]);
+      if (throttled) begin
+        inject_run++;
+        if (inject_run == 8)
+          fail("more than 7 consecutive injections while throttled");
+        if (inject_run == 7)
+          runs_of_seven++;
+      end else begin
+        free_run++;
+        if (free_run > max_free_run)
+          max_free_run = free_run;
+      end
+    endfunction
+
+    static function void this_die_credit(logic [223:0] flit);
+      int i;
+      if (flit[10:9] != die_id || flit[8:7] == die_id || flit[17:11] == 7'd0) begin
+        fail($sformatf("credit field to %0d from %0d count %0d filled by this die", flit[8:7], flit[10:9],
+                       flit[17:11]));
+        return;
+      end
+      if (ring_cycle - last_credit_sent < 4)
+        fail($sformatf("credit fields from this die %0d ring_clk cycles apart", ring_cycle - last_credit_sent));
+      last_credit_sent = ring_cycle;
+      i = int'(2'(flit[8:7] - die_id - 2'd1));
+      model_credit[i] += int'(flit[17:11]);
+      returned[i] += int'(flit[17:11]);
+      if (returned[i] > sent_entries[i] + optional_credits[i])
+        fail($sformatf("die %0d got %0d credits back for %0d record and watermark flits", flit[8:7], returned[i],
+                       sent_entries[i]));
+    endfunction
+
+    static function void this_die_hungry();
+      int since;
+      hungry_fields++;
+      throttle_until = ring_cycle + 10;
+      since = ring_cycle - (last_inject == ring_cycle ? previous_inject : last_inject);
+      if (since > 2 && since < 30)
+        fail($sformatf("this die hungry %0d ring_clk cycles after it injected", since));
+    endfunction
+
+    // Check a ring_clk edge against the flit driven four edges before
+    static task ring_monitor();
+      slot_t        slot;
+      logic [223:0] seen;
+      int           index;
+      if (!ring_seen_reset_n) begin
+        if (ring_prev_high)
+          ring_reset_edges = 0;
+        ring_reset_edges++;
+      end
+      ring_prev_high = ring_seen_reset_n;
+      seen = seen_ring_out;
+
+      // Check ring_error
+      if (!ring_seen_reset_n && ring_reset_edges >= 6 && seen_ring_error && !reset_idle_reported) begin
+        fail("ring_error high during the ring reset");
+        reset_idle_reported = 1'b1;
+      end
+      if (ring_seen_reset_n && seen_ring_error && error_armed && !error_allowed && !error_reported) begin
+        fail("ring_error set");
+        error_reported = 1'b1;
+      end
+
+      if (measure_ring) begin
+        measured_ring_cycles++;
+        if (seen[1:0] != 2'd0)
+          window_ring++;
+        if (measured_ring_cycles == 1000)
+          measure_ring = 1'b0;
+      end
+      if (seen[31:21] != '0)
+        fail($sformatf("reserved header bits %h on ring_out", seen[31:21]));
+      if (!ring_seen_reset_n && ring_reset_edges >= 6) begin
+        if ((seen[5:0] != '0 || seen[223:32] != '0 || seen[6] || seen[18]) && !reset_idle_reported) begin
+          fail($sformatf("ring_out %h is not idle during the ring reset", seen));
+          reset_idle_reported = 1'b1;
+        end
+        return;
+      end
+      if (ring_cycle <= 4)
+        return;
+      index = (ring_cycle - 4) % HISTORY;
+      slot = history[index];
+      if (slot.granted)
+        grants_in_flight--;
+      if (!slot.care)
+        return;
+
+      // Check the slot
+      if (slot.pass) begin
+        if (same_flit(seen, slot.flit)) begin
+          history[index].matched = 1'b1;
+          pass_count++;
+          if (max_pass < 4)
+            max_pass = 4;
+        end else begin
+          fail($sformatf("pass-through flit %h launched at ring cycle %0d is %h on ring_out", slot.flit[63:0],
+                         ring_cycle - 4, seen[63:0]));
+          if (seen[1:0] != 2'd0 && seen[5:4] != die_id)
+            find_late_pass(seen);
+        end
+        free_run = 0;
+      end else if (seen[1:0] == 2'd0) begin
+        if (seen[5:2] != '0 || seen[223:32] != '0)
+          fail($sformatf("idle flit from this die is not zero: %h", seen));
+        if (slot.throttled)
+          inject_run = 0;
+        free_run = 0;
+      end else if (seen[5:4] != die_id) begin
+        find_late_pass(seen);
+      end else if (seen[1:0] != 2'd1 || seen[3:2] == die_id) begin
+        fail($sformatf("flit of kind %0d to die %0d from this die: %h", seen[1:0], seen[3:2], seen));
+      end else begin
+        this_die_flit(seen, slot.throttled);
+      end
+      if (!slot.throttled)
+        inject_run = 0;
+
+      // Check the credit field
+      if (slot.flit[6] && slot.flit[8:7] != die_id) begin
+        if (seen[17:6] != slot.flit[17:6])
+          fail($sformatf("credit field to %0d from %0d count %0d became %h", slot.flit[8:7], slot.flit[10:9],
+                         slot.flit[17:11],
+                         seen[17:6]));
+      end else if (seen[6])
+        this_die_credit(seen);
+
+      // Check the hungry field
+      if (slot.flit[18] && slot.flit[20:19] != die_id) begin
+        if (seen[20:18] != slot.flit[20:18])
+          fail($sformatf("hungry field of die %0d became %h", slot.flit[20:19], seen[20:18]));
+      end else if (seen[18]) begin
+        if (seen[20:19] != die_id)
+          fail($sformatf("hungry field names die %0d", seen[20:19]));
+        else
+          this_die_hungry();
+      end
+    endtask
+
+    // Send from the die models toward this die
+    static function void advance_model(int i);
+      logic [1:0]   me;
+      int           target;
+      int           front;
+      logic [191:0] entry;
+      me = die_plus(1 + i);
+      target = first_serial + link_next - 1 + model_lead[i];
+      for (int k = 0; k < model_step; k++) begin
+        if (model_next[i] >= stream.size() || stream[model_next[i]].serial > target || model_count(i) >= BUCKET_DEPTH)
+          break;
+        if (stream[model_next[i]].origin == me && !stream[model_next[i]].ghost &&
+            stream[model_next[i]].mask[die_id]) begin
+          push_model(i, ITEM_RECORD, stream[model_next[i]].entry);
+          model_last_written[i] = stream[model_next[i]].serial;
+        end
+        model_next[i]++;
+      end
+      front = first_serial + model_next[i] - 1;
+      if (model_count(i) == 0 && !hold_watermarks[i] &&
+          (need_watermark[i] || front - model_last_written[i] >= 32 || (drain_mode && front != model_last_written[i]) ||
+           ring_cycle - last_send[i] >= model_refresh)) begin
+        entry = '0;
+        entry[15:0] = 16'(front);
+        entry[17:16] = 2'd1;
+        push_model(i, ITEM_WATERMARK, entry);
+        model_last_written[i] = front;
+        need_watermark[i] = 1'b0;
+      end
+    endfunction
+
+    static function void push_model(int i, int kind, logic [191:0] entry);
+      model_item_t item;
+      item.sender = i;
+      item.kind = kind;
+      item.entry = entry;
+      model_queue.push_back(item);
+    endfunction
+
+    static function int model_count(int i);
+      int count;
+      count = 0;
+      foreach (model_queue[k])
+        if (model_queue[k].sender == i)
+          count++;
+      return count;
+    endfunction
+
+    static function int model_head(int i);
+      foreach (model_queue[k])
+        if (model_queue[k].sender == i)
+          return k;
+      return -1;
+    endfunction
+
+    static function logic model_ready();
+      foreach (model_queue[k])
+        if (model_credit[model_queue[k].sender] > 0 || violate[model_queue[k].sender])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function logic [223:0] send_model();
+      for (int k = 0; k < 3; k++) begin
+        int i;
+        i = (next_sender + k) % 3;
+        if (model_head(i) >= 0 && (model_credit[i] > 0 || violate[i])) begin
+          model_item_t item;
+          item = model_queue[model_head(i)];
+          model_queue.delete(model_head(i));
+          next_sender = (i + 1) % 3;
+          model_credit[i]--;
+          last_send[i] = ring_cycle;
+          sent_entries[i]++;
+          if (trace)
+            note($sformatf("ring_in from die %0d %h", die_plus(1 + i), item.entry));
+          if (item.kind == ITEM_RECORD) begin
+            sent_records[i]++;
+            expect_bin(item.entry, remote_optional_now() || burst_optional[i], int'(die_plus(1 + i)));
+          end
+          return make_flit(2'd1, die_id, die_plus(1 + i), item.entry);
+        end
+      end
+      return '0;
+    endfunction
+
+    static function logic config_ready();
+      return config_queue.size() != 0 && (config_queue[0].sender < 0 || model_credit[config_queue[0].sender] > 0);
+    endfunction
+
+    static function logic [223:0] send_config();
+      config_item_t item;
+      item = config_queue.pop_front();
+      if (item.sender >= 0) begin
+        model_credit[item.sender]--;
+        map_sent[item.sender]++;
+        if (item.flit[49:48] == 2'd3)
+          optional_credits[item.sender]++;
+      end
+      if (!item.error_flit && item.flit[1:0] == 2'd2 && item.flit[3:2] == die_id)
+        for (int i = 0; i < 3; i++) begin
+          int value;
+          value = int'(item.flit[32 + 8 * int'(die_plus(1 + i)) +: 7]);
+          sender_credit[i] = value > QUEUE_DEPTH ? QUEUE_DEPTH : value;
+          sender_sent[i] = 0;
+        end
+      return item.flit;
+    endfunction
+
+    static function logic [223:0] pass_flit();
+      logic [1:0]   source;
+      logic [1:0]   destination;
+      logic [1:0]   kind;
+      logic [255:0] bits;
+      case (rand_ring(3))
+        0: begin source = die_plus(2); destination = die_plus(1); end
+        1: begin source = die_plus(3); destination = die_plus(1); end
+        default: begin source = die_plus(3); destination = die_plus(2); end
+      endcase
+      case (rand_ring(10))
+        0: kind = 2'd2;
+        1: kind = 2'd3;
+        default: kind = 2'd1;
+      endcase
+      bits = wide_random(1);
+      return make_flit(kind, destination, source, bits[191:0]);
+    endfunction
+
+    static function int pending_copies();
+      return copies.size();
+    endfunction
+
+    static task ring_model();
+      for (int k = 0; k < receiver_held.size(); ) begin
+        if (!receiver_stall[receiver_held[k].die] && receiver_held[k].at + receiver_delay <= ring_cycle) begin
+          owed_to[receiver_held[k].die]++;
+          receiver_held.delete(k);
+        end else
+          k++;
+      end
+      if (model_on && !ring_reset_on)
+        for (int i = 0; i < 3; i++)
+          advance_model(i);
+    endtask
+
+    static task ring_drive();
+      slot_t        slot;
+      logic [223:0] flit;
+      logic         must_free;
+      logic         placed;
+      flit = '0;
+      slot = '{flit: '0, pass: 1'b0, care: 1'b0, granted: 1'b0, throttled: 1'b0, matched: 1'b0};
+      slot.care = check_ring && !ring_reset_on && ring_guard == 0;
+      if (ring_guard > 0)
+        ring_guard--;
+
+      // Choose the slot content, leaving a slot free after 7 busy ones while throttled
+      if (model_on && !ring_reset_on) begin
+        must_free = ring_cycle <= throttle_until && busy_run >= 7;
+        case (slot_mode)
+          SLOT_GRANT:
+            if (config_ready())
+              flit = send_config();
+            else if (must_free || pending_copies() - grants_in_flight >= grant_threshold) begin
+              flit = send_model();
+              slot.granted = 1'b1;
+              grants_in_flight++;
+            end else begin
+              flit = pass_flit();
+              slot.pass = 1'b1;
+            end
+          SLOT_FLOOD:
+            if (config_ready())
+              flit = send_config();
+            else if (must_free)
+              flit = send_model();
+            else begin
+              flit = pass_flit();
+              slot.pass = 1'b1;
+            end
+          default:
+            if (config_ready())
+              flit = send_config();
+            else if (model_ready() && rand_ring(256) < send_rate)
+              flit = send_model();
+            else if (!must_free && rand_ring(256) < pass_rate) begin
+              flit = pass_flit();
+              slot.pass = 1'b1;
+            end
+        endcase
+      end
+      busy_run = slot.pass ? busy_run + 1 : 0;
+
+      // Return credits toward this die, else fill a field for other dies
+      placed = 1'b0;
+      if (model_on && !ring_reset_on) begin
+        for (int k = 0; k < 3 && !placed; k++) begin
+          int i;
+          i = (credit_turn + k) % 3;
+          if (owed_to[i] > 0 && ring_cycle - last_credit_field[i] >= 4) begin
+            int count;
+            count = owed_to[i] > 127 ? 127 : owed_to[i];
+            flit[6] = 1'b1;
+            flit[8:7] = die_id;
+            flit[10:9] = die_plus(1 + i);
+            flit[17:11] = 7'(count);
+            owed_to[i] -= count;
+            sender_credit[i] += count;
+            last_credit_field[i] = ring_cycle;
+            credit_turn = (i + 1) % 3;
+            placed = 1'b1;
+          end
+        end
+        if (!placed && rand_ring(256) < credit_noise) begin
+          int to;
+          to = 1 + rand_ring(3);
+          flit[6] = 1'b1;
+          flit[8:7] = die_plus(to);
+          flit[10:9] = die_plus(1 + (to + rand_ring(2)) % 3);
+          flit[17:11] = 7'(1 + rand_ring(127));
+        end
+
+        // Fill the hungry field
+        if (hungry_on) begin
+          flit[18] = 1'b1;
+          flit[20:19] = hungry_die;
+          hungry_run++;
+        end else begin
+          hungry_run = 0;
+          if (rand_ring(256) < hungry_self_rate) begin
+            flit[18] = 1'b1;
+            flit[20:19] = die_id;
+          end
+        end
+      end else
+        hungry_run = 0;
+      slot.throttled = throttle_check && hungry_run >= 8;
+      slot.flit = flit;
+      history[ring_cycle % HISTORY] = slot;
+      ring_in_flit = flit;
+    endtask
+
+    // Sequencer helpers
+    static task core_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    static task ring_cycles(int count);
+      repeat (count) @(posedge ring_clk);
+    endtask
+
+    static function void queue_credit_config(int toward_1, int toward_2, int toward_3, int own);
+      logic [191:0] entry;
+      int values [3];
+      values = '{toward_1, toward_2, toward_3};
+      entry = '0;
+      entry[8 * int'(die_id) +: 7] = 7'(own);
+      for (int i = 0; i < 3; i++)
+        entry[8 * int'(die_plus(1 + i)) +: 7] = 7'(values[i]);
+      config_queue.push_back('{flit: make_flit(2'd2, die_id, die_plus(1), entry), sender: -1, error_flit: 1'b0});
+    endfunction
+
+    static function void queue_map(int pattern, int sender, logic with_invalid);
+      for (int base = 0; base < 512; base += 64) begin
+        logic [255:0] bits;
+        logic [191:0] entry;
+        bits = wide_random(1);
+        entry = bits[191:0];
+        entry[17:16] = 2'd2;
+        entry[26:18] = 9'(base);
+        for (int i = 0; i < 64; i++)
+          if (!map_known || base + i < map_entries)
+            entry[64 + 2 * i +: 2] = pattern_owner(pattern, base + i);
+        config_queue.push_back('{flit: make_flit(2'd1, die_id, die_plus(1 + sender), entry), sender: sender,
+                                 error_flit: 1'b0});
+        if (with_invalid && base == 64) begin
+          bits = wide_random(1);
+          entry = bits[191:0];
+          entry[17:16] = 2'd2;
+          entry[26:18] = 9'(base + 32);
+          config_queue.push_back('{flit: make_flit(2'd1, die_id, die_plus(1 + sender), entry), sender: sender,
+                                error_flit: 1'b0});
+        end
+      end
+    endfunction
+
+    // Set the model dies' credits, less the entries still queued here
+    static function void model_credits(int value);
+      for (int i = 0; i < 3; i++) begin
+        model_credit[i] = value - (sent_entries[i] - returned[i]);
+        map_sent[i] = 0;
+      end
+    endfunction
+
+    static task wait_config(int extra);
+      for (int n = 0; n < 4000 && config_queue.size() != 0; n++)
+        @(posedge ring_clk);
+      if (config_queue.size() != 0)
+        fail($sformatf("%0d configuration flits not sent", config_queue.size()));
+      ring_cycles(extra);
+    endtask
+
+    static task wait_ready(int limit);
+      for (int n = 0; n < limit && (waiting_ready || !prim_ready); n++)
+        @(posedge core_clk);
+    endtask
+
+    static task write_map(int pattern, int sender, logic with_invalid);
+      queue_map(pattern, sender, with_invalid);
+      wait_config(200);
+      set_map(pattern);
+    endtask
+
+    static function logic settled(logic balance);
+      if (offer_valid || link_next < stream.size() || config_queue.size() != 0)
+        return 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        if (model_next[i] < stream.size() || model_queue.size() != 0 || receiver_held.size() != 0 || owed_to[i] != 0)
+          return 1'b0;
+        if (balance && (returned[i] < sent_entries[i] || returned[i] > sent_entries[i] + optional_credits[i]))
+          return 1'b0;
+      end
+      return mandatory_bin() == 0 && mandatory_copies() == 0;
+    endfunction
+
+    static task quiet(int limit, logic balance);
+      stream_stop = 1'b1;
+      drain_mode = 1'b1;
+      source_on = 1'b1;
+      bin_mode = 0;
+      slot_mode = SLOT_NORMAL;
+      if (send_rate < 128)
+        send_rate = 128;
+      hungry_on = 1'b0;
+      throttle_check = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        receiver_stall[i] = 1'b0;
+        violate[i] = 1'b0;
+        hold_watermarks[i] = 1'b0;
+        burst_optional[i] = 1'b0;
+      end
+      for (int n = 0; n < limit && !settled(balance); n++)
+        @(posedge core_clk);
+      if (!settled(balance)) begin
+        string pending;
+        pending = $sformatf("link at %0d of %0d, models at %0d %0d %0d, model queues %0d %0d %0d, ", link_next,
+                            stream.size(), model_next[0], model_next[1], model_next[2], model_count(0), model_count(1),
+                            model_count(2));
+        pending = {pending, $sformatf("%0d entries due on bin_data, %0d copies due on the ring, ", mandatory_bin(),
+                                      mandatory_copies())};
+        for (int i = 0; i < 3; i++)
+          pending = {pending, $sformatf("die %0d credits %0d of %0d back, ", die_plus(1 + i), returned[i],
+                                        sent_entries[i])};
+        foreach (bin_expect[tag])
+          if (!bin_expect[tag].optional) begin
+            pending = {pending, $sformatf("first due on bin_data %s from die %0d", hex_tag(16'(tag)),
+                                          bin_expect[tag].source)};
+            break;
+          end
+        fail({"not quiet after draining: ", pending});
+      end
+      drop_optional();
+      for (int i = 0; i < 3; i++) begin
+        if (returned[i] > sent_entries[i])
+          sent_entries[i] = returned[i];
+        optional_credits[i] = 0;
+      end
+      drain_mode = 1'b0;
+    endtask
+
+    static function void go();
+      stream_stop = 1'b0;
+    endfunction
+
+    static task pulse_core_reset(real phase, int cycles);
+      realtime hold;
+      hold = cycles * core_period < 9.0 ? 9.0 : cycles * core_period;
+      @(posedge core_clk);
+      #(phase * core_period);
+      core_rst_n = 1'b0;
+      core_reset_begin();
+      note($sformatf("CORE reset at %0.2f of a core_clk cycle for %0.1f ns", phase, hold));
+      #(hold);
+      core_rst_n = 1'b1;
+      core_reset_end();
+    endtask
+
+    static task pulse_ring_reset(real phase, int cycles);
+      realtime hold;
+      hold = cycles * RING_PERIOD < 9.0 ? 9.0 : cycles * RING_PERIOD;
+      @(posedge core_clk);
+      #(phase * core_period);
+      ring_rst_n = 1'b0;
+      ring_reset_begin();
+      note($sformatf("ring reset at %0.2f of a core_clk cycle for %0.1f ns", phase, hold));
+      #(hold);
+      ring_rst_n = 1'b1;
+      ring_reset_end();
+    endtask
+
+    static task after_ring_reset(int toward_1, int toward_2, int toward_3);
+      ring_cycles(12);
+      model_credits(QUEUE_DEPTH);
+      queue_credit_config(toward_1, toward_2, toward_3, 5);
+    endtask
+
+    static function void traffic(int local_weight, int weight_1, int weight_2, int weight_3, int local_mode,
+                                    int model_mode);
+      origin_weight = '{local_weight, weight_1, weight_2, weight_3};
+      local_geometry = local_mode;
+      model_geometry = model_mode;
+    endfunction
+
+    // Reset, configure credits and map, learn the map size
+    static task setup(int die, int toward_1, int toward_2, int toward_3);
+      int name_hash;
+      prim_item_t sizing;
+      name_hash = 0;
+      for (int k = 0; k < test_name.len(); k++)
+        name_hash = name_hash * 31 + int'(test_name[k]);
+      seed_core ^= 32'(name_hash);
+      seed_ring ^= 32'(name_hash * 7);
+      seed_stream ^= 32'(name_hash * 13);
+      seed_run ^= 32'(name_hash * 17);
+      void'($value$plusargs("die=%d", die));
+      die_id = 2'(die);
+      first_serial = 32'h0002_0000 - 200 - rand_run(100);
+      last_item_serial = first_serial - 1;
+      for (int i = 0; i < 3; i++) begin
+        model_last_written[i] = first_serial - 1;
+        model_next[i] = 0;
+      end
+      set_map(0);
+      core_reset_begin();
+      ring_reset_begin();
+      check_core = 1'b1;
+      check_ring = 1'b1;
+      note($sformatf("die %0d, resets low", die));
+      #(20.0 + 0.1 * rand_run(10));
+      ring_rst_n = 1'b1;
+      ring_reset_end();
+      #(1.3 + 0.1 * rand_run(10));
+      core_rst_n = 1'b1;
+      core_reset_end();
+      ring_cycles(6);
+      error_armed = 1'b1;
+      wait_ready(60);
+      model_credits(QUEUE_DEPTH);
+      queue_credit_config(toward_1, toward_2, toward_3, 99);
+      model_on = 1'b1;
+      pass_rate = 64;
+      send_rate = 160;
+      queue_map(0, 0, 1'b0);
+      wait_config(150);
+
+      // Send a full-screen record to learn the map size
+      for (int k = 0; k < 4; k++)
+        push_ghost();
+      sizing = new_item(first_serial + stream.size(), die_id, 1'b0);
+      sizing.sizing = 1'b1;
+      sizing.data[127:32] = pack_vertices(0, 0, 65535, 65535, rand_run(4096), rand_run(4096));
+      sizing_record = sizing.data;
+      stream.push_back(sizing);
+      source_on = 1'b1;
+      drain_mode = 1'b1;
+      for (int n = 0; n < 2000 && !map_known; n++)
+        @(posedge core_clk);
+      if (!map_known) begin
+        fail("full-screen record not delivered on bin_data, map size unknown");
+        map_known = 1'b1;
+      end
+      quiet(1000, 1'b1);
+      write_map(1, 1, 1'b0);
+      model_credits(QUEUE_DEPTH);
+      note("configured");
+    endtask
+
+    static task finish_run();
+      quiet(4000, 1'b1);
+      if (ring_error)
+        fail("ring_error high at the end of the run");
+      note($sformatf({"%0d records and %0d markers accepted, %0d entries on bin_data, ",
+                      "%0d records and %0d watermarks sent on the ring, %0d pass-through flits"},
+                     accepted_records, accepted_markers, bin_delivered, ring_records, ring_watermarks, pass_count));
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    endtask
+
+    // Runs
+    static function void open_windows();
+      measured_core_cycles = 0;
+      measured_ring_cycles = 0;
+      window_prim = 0;
+      window_bin = 0;
+      window_ring = 0;
+      measure_core = 1'b1;
+      measure_ring = 1'b1;
+    endfunction
+
+    static task run_workload();
+      setup(1, 64, 64, 64);
+
+      // Fill all three links
+      note("sustained workload: local records at full rate, a quarter also for the next die, ring slots full");
+      traffic(1, 0, 0, 0, GEOMETRY_LOCAL_PAIR, GEOMETRY_WITH_LOCAL);
+      pair_share = 4;
+      source_rate = 256;
+      bin_mode = 0;
+      model_lead = '{1024, 1024, 1024};
+      model_step = 8;
+      credit_noise = 32;
+      grant_threshold = 40;
+      slot_mode = SLOT_GRANT;
+      go();
+      core_cycles(800);
+
+      // Count 1000 cycles of each clock in steady state
+      open_windows();
+      core_cycles(1130);
+      quiet(3000, 1'b1);
+
+      // Report the figures
+      $display("FIGURE prim_per_kcycle %0d", window_prim);
+      $display("FIGURE bin_per_kcycle %0d", window_bin);
+      $display("FIGURE ring_per_kcycle %0d", window_ring);
+      $display("FIGURE pass_cycles %0d", max_pass);
+      if (window_prim < 1000 || window_bin < 1000 || window_ring < 1000)
+        fail("a link below 1000 transfers in 1000 cycles of its clock");
+      if (max_pass != 4)
+        fail($sformatf("longest pass-through %0d ring_clk cycles, 4 required", max_pass));
+      finish_run();
+    endtask
+
+    static task run_order();
+      setup(2, 64, 64, 64);
+      note("four sources interleaved at random rates");
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_rate = 160;
+      bin_mode = 2;
+      bin_rate = 180;
+      pass_rate = 80;
+      send_rate = 160;
+      credit_noise = 64;
+      hungry_self_rate = 8;
+      model_lead = '{64, 256, 20};
+      go();
+      core_cycles(1500);
+
+      note("heavy binner back-pressure, sources far apart");
+      bin_rate = 64;
+      source_rate = 256;
+      model_lead = '{0, 128, 600};
+      core_cycles(1000);
+      finish_run();
+    endtask
+
+    static task run_rates();
+      setup(3, 64, 64, 64);
+      note("all-local records at full rate");
+      traffic(1, 0, 0, 0, GEOMETRY_LOCAL, GEOMETRY_WITH_LOCAL);
+      source_rate = 256;
+      bin_mode = 0;
+      pass_rate = 128;
+      send_rate = 64;
+      model_lead = '{1024, 1024, 1024};
+      model_step = 8;
+      go();
+      core_cycles(400);
+      open_windows();
+      core_cycles(1001);
+      note($sformatf("%0d primitive and %0d binner transfers in 1000 core_clk cycles", window_prim, window_bin));
+      if (window_prim < 1000 || window_bin < 1000)
+        fail("all-local traffic below one transfer per core_clk cycle");
+      quiet(3000, 1'b1);
+
+      note("records for one remote die at full ring rate");
+      remote_target = die_plus(2);
+      traffic(1, 0, 0, 0, GEOMETRY_REMOTE, GEOMETRY_WITH_LOCAL);
+      pass_rate = 0;
+      send_rate = 0;
+      receiver_delay = 2;
+      go();
+      ring_cycles(300);
+      open_windows();
+      ring_cycles(1001);
+      note($sformatf("%0d flits from this die in 1000 ring_clk cycles", window_ring));
+      if (window_ring < 1000)
+        fail("one remote destination below one flit per ring_clk cycle");
+      finish_run();
+    endtask
+
+    static task run_core_reset();
+      real phases [5];
+      phases = '{0.05, 0.3, 0.52, 0.77, 0.95};
+      setup(0, 64, 64, 64);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_rate = 200;
+      bin_mode = 2;
+      bin_rate = 200;
+      pass_rate = 96;
+      send_rate = 160;
+      credit_noise = 48;
+      go();
+      for (int k = 0; k < 5; k++) begin
+        int earlier;
+        core_cycles(250 + rand_run(50));
+        if (k == 2) begin
+          note("binner stalled so that the queues fill before the reset");
+          bin_mode = 1;
+          core_cycles(200);
+        end
+        source_rate = 256;
+        pulse_core_reset(phases[k], 10 + k);
+        earlier = accepted_records;
+        wait_ready(40);
+        bin_mode = 2;
+        core_cycles(8);
+        if (accepted_records == earlier)
+          fail("no record accepted in the cycles after the post-reset marker");
+        source_rate = 200;
+      end
+      core_cycles(300);
+      note("credits for dropped and flushed entries must all be back");
+      finish_run();
+    endtask
+
+    static task run_ring_reset();
+      real phases [3];
+      phases = '{0.1, 0.45, 0.8};
+      setup(1, 64, 64, 64);
+      traffic(3, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_rate = 200;
+      bin_mode = 2;
+      bin_rate = 200;
+      pass_rate = 96;
+      send_rate = 160;
+      credit_noise = 48;
+      go();
+      for (int k = 0; k < 3; k++) begin
+        core_cycles(300 + rand_run(50));
+        source_rate = 256;
+        pulse_ring_reset(phases[k], 10 + k);
+        wait_ready(40);
+        after_ring_reset(64, 64, 64);
+        source_rate = 200;
+      end
+      core_cycles(300);
+      quiet(3000, 1'b1);
+
+      note("ring reset with the binner stalled, credits 100, 64 and 30, traffic at full rate");
+      bin_mode = 1;
+      for (int i = 0; i < 3; i++)
+        receiver_stall[i] = 1'b1;
+      pulse_ring_reset(0.6, 10);
+      after_ring_reset(100, 64, 30);
+      traffic(2, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_rate = 256;
+      send_rate = 256;
+      pass_rate = 32;
+      model_lead = '{2048, 2048, 2048};
+      go();
+      core_cycles(1300);
+      check_stalled_credits('{100, 64, 30});
+      finish_run();
+    endtask
+
+    // Check the credits used while every receiver is stalled
+    static task check_stalled_credits(int configured [3]);
+      for (int i = 0; i < 3; i++) begin
+        int limit;
+        int held;
+        held = owed_to[i];
+        foreach (receiver_held[k])
+          if (receiver_held[k].die == i)
+            held++;
+        limit = configured[i] > QUEUE_DEPTH ? QUEUE_DEPTH : configured[i];
+        note($sformatf("die %0d holds %0d entries from this die for %0d credits, this die holds %0d from it for %0d",
+                       die_plus(1 + i), held, limit, sent_entries[i] - returned[i], QUEUE_DEPTH - map_sent[i]));
+        if (held < limit && count_copies(i) >= 8)
+          fail($sformatf("only %0d entries sent to die %0d with %0d credits and entries waiting", held, die_plus(1 + i),
+                         limit));
+        if (returned[i] > sent_entries[i])
+          fail($sformatf("die %0d credit counter above its configured value", die_plus(1 + i)));
+      end
+      if (ring_error)
+        fail("ring_error set with every queue filled to its credits");
+    endtask
+
+    static task run_markers();
+      int tag;
+      realtime accepted_at;
+      int earlier;
+      setup(2, 64, 64, 64);
+      note("primitive link with markers only, die 0 of the model with markers only");
+      traffic(0, 3, 0, 3, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      markers_only = 1'b1;
+      marker_gap = 64;
+      source_rate = 128;
+      bin_mode = 2;
+      bin_rate = 200;
+      go();
+      core_cycles(1200);
+      quiet(3000, 1'b1);
+      markers_only = 1'b0;
+
+      note("marker, CORE reset three cycles later, record right after the post-reset marker");
+      model_refresh = 64;
+      source_on = 1'b0;
+      push_ghost();
+      earlier = accepted_markers;
+      source_on = 1'b1;
+      for (int n = 0; n < 200 && accepted_markers == earlier; n++)
+        @(posedge core_clk);
+
+      // Assert the reset in the third cycle after the edge that took the marker, seen here one edge late
+      core_cycles(1);
+      fork
+        pulse_core_reset(0.3, 10);
+        begin
+          #3.0;
+          push_ghost();
+          push_local_record(tile_pair(die_id, die_plus(1)));
+        end
+      join
+      earlier = accepted_records;
+      wait_ready(40);
+      for (int n = 0; n < 40 && accepted_records == earlier; n++)
+        @(posedge core_clk);
+      tag = int'(last_accepted_tag);
+      accepted_at = $realtime;
+      if (accepted_records == earlier)
+        fail("record after the post-reset marker not accepted");
+      for (int n = 0; n < 256 && (bin_expect.exists(tag) || first_mandatory(0) >= 0); n++)
+        @(posedge core_clk);
+      if (bin_expect.exists(tag))
+        fail($sformatf("record %s not on bin_data within 256 core_clk cycles of acceptance", hex_tag(16'(tag))));
+      if (first_mandatory(0) >= 0)
+        fail($sformatf("record %s not sent to die %0d within 256 core_clk cycles", hex_tag(16'(tag)), die_plus(1)));
+      note($sformatf("record %s delivered %0.1f ns after acceptance", hex_tag(16'(tag)), $realtime - accepted_at));
+      model_refresh = 128;
+      quiet(2000, 1'b1);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      go();
+      core_cycles(400);
+      finish_run();
+    endtask
+
+    static task run_map();
+      setup(3, 64, 64, 64);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_rate = 200;
+      bin_mode = 2;
+      bin_rate = 200;
+      go();
+      core_cycles(500);
+      quiet(3000, 1'b1);
+
+      note("map change, with an entry at a base that is not a multiple of 64");
+      write_map(2, 2, 1'b1);
+      model_credits(QUEUE_DEPTH);
+      quiet(1000, 1'b1);
+      go();
+      core_cycles(350);
+
+      note("reserved entry in the queue of one die, in mid-traffic");
+      begin
+        config_item_t reserved;
+        logic [255:0] bits;
+        bits = wide_random(1);
+        reserved.flit = make_flit(2'd1, die_id, die_plus(2), bits[191:0]);
+        reserved.flit[49:48] = 2'd3;
+        reserved.sender = 1;
+        reserved.error_flit = 1'b0;
+        config_queue.push_back(reserved);
+      end
+      core_cycles(350);
+      quiet(3000, 1'b1);
+
+      note("map change back");
+      write_map(1, 0, 1'b1);
+      model_credits(QUEUE_DEPTH);
+      quiet(1000, 1'b1);
+      go();
+      core_cycles(400);
+      finish_run();
+    endtask
+
+    static task run_stall();
+      setup(0, 64, 64, 64);
+      note("ring reset, credit configuration 100, 64 and 20, map configuration");
+      pulse_ring_reset(0.35, 10);
+      after_ring_reset(100, 64, 20);
+      wait_config(20);
+      write_map(1, 1, 1'b0);
+      note("full-rate traffic with every binner stalled");
+      bin_mode = 1;
+      for (int i = 0; i < 3; i++)
+        receiver_stall[i] = 1'b1;
+      traffic(2, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_rate = 256;
+      send_rate = 256;
+      pass_rate = 32;
+      model_lead = '{2048, 2048, 2048};
+      go();
+      core_cycles(1500);
+      check_stalled_credits('{100, 64, 20});
+      finish_run();
+    endtask
+
+    static task run_overflow();
+      int base_returned;
+      int base_delivered;
+      int base_sent;
+      setup(1, 64, 64, 64);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      go();
+      core_cycles(300);
+      quiet(3000, 1'b1);
+
+      note("die model sends 100 records past its credits into a stalled queue");
+      base_returned = returned[0];
+      base_delivered = delivered_from[die_plus(1)];
+      base_sent = sent_records[0];
+      error_allowed = 1'b1;
+      traffic(1, 3, 0, 0, GEOMETRY_MIXED, GEOMETRY_LOCAL);
+      bin_mode = 1;
+      hold_watermarks[0] = 1'b1;
+      violate[0] = 1'b1;
+      burst_optional[0] = 1'b1;
+      model_lead[0] = 2048;
+      send_rate = 256;
+      pass_rate = 0;
+      go();
+      for (int n = 0; n < 3000 && sent_records[0] - base_sent < 100; n++)
+        @(posedge ring_clk);
+      stream_stop = 1'b1;
+      violate[0] = 1'b0;
+      model_credit[0] = 0;
+      ring_cycles(30);
+      if (!ring_error)
+        fail($sformatf("ring_error low after %0d records into a queue of %0d", sent_records[0] - base_sent,
+                       QUEUE_DEPTH));
+      bin_mode = 0;
+      core_cycles(700);
+      note($sformatf("%0d of %0d records delivered, %0d credits returned", delivered_from[die_plus(1)] - base_delivered,
+                     sent_records[0] - base_sent, returned[0] - base_returned));
+      if (returned[0] - base_returned != delivered_from[die_plus(1)] - base_delivered)
+        fail("credits returned differ from the entries that were not dropped");
+      note("CORE reset keeps ring_error");
+      pulse_core_reset(0.5, 10);
+      wait_ready(40);
+      core_cycles(20);
+      if (!ring_error)
+        fail("ring_error cleared by a CORE reset");
+      pulse_ring_reset(0.2, 10);
+      error_allowed = 1'b0;
+      after_ring_reset(64, 64, 64);
+      wait_ready(40);
+      if (ring_error)
+        fail("ring_error still high after the ring reset");
+      quiet(3000, 1'b1);
+
+      note("reserved flit for this die");
+      error_allowed = 1'b1;
+      config_queue.push_back('{flit: make_flit(2'd3, die_id, die_plus(2), 192'(wide_random(1))), sender: -1,
+                            error_flit: 1'b1});
+      ring_cycles(30);
+      if (!ring_error)
+        fail("ring_error low after a reserved flit for this die");
+      pulse_ring_reset(0.7, 10);
+      error_allowed = 1'b0;
+      after_ring_reset(64, 64, 64);
+      quiet(2000, 1'b1);
+
+      note("entry flit from this die to this die");
+      error_allowed = 1'b1;
+      config_queue.push_back('{flit: make_flit(2'd1, die_id, die_id, 192'(wide_random(1))), sender: -1,
+                               error_flit: 1'b1});
+      ring_cycles(30);
+      if (!ring_error)
+        fail("ring_error low after an entry flit whose source is this die");
+      pulse_ring_reset(0.9, 10);
+      error_allowed = 1'b0;
+      after_ring_reset(64, 64, 64);
+      quiet(2000, 1'b1);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      go();
+      core_cycles(300);
+      finish_run();
+    endtask
+
+    // Find refresh watermarks at about 256 and 512 core_clk cycles after an acceptance
+    static task check_refresh(logic [15:0] tag, realtime since, string label);
+      realtime period;
+      period = core_high + core_low;
+      for (int i = 0; i < 3; i++) begin
+        logic first, second;
+        first = 1'b0;
+        second = 1'b0;
+        foreach (watermark_log[k])
+          if (watermark_log[k].die == i && watermark_log[k].tag == tag) begin
+            realtime cycles;
+            cycles = (watermark_log[k].at - since) / period;
+            if (cycles >= 252.0 && cycles <= 310.0)
+              first = 1'b1;
+            else if (cycles >= 508.0 && cycles <= 566.0)
+              second = 1'b1;
+            else if (cycles >= 40.0 && cycles < 252.0)
+              fail($sformatf("%s: refresh watermark %s to die %0d after %0.0f cycles", label, hex_tag(tag),
+                             die_plus(1 + i),
+                             cycles));
+          end
+        if (!first || !second)
+          fail($sformatf("%s: die %0d missed the refresh watermark %s at 256 or 512 cycles", label, die_plus(1 + i),
+                         hex_tag(tag)));
+      end
+    endtask
+
+    static task run_refresh();
+      int earlier;
+      setup(2, 64, 64, 64);
+      note("local records, then 600 cycles with prim_valid low");
+      traffic(1, 0, 0, 0, GEOMETRY_LOCAL, GEOMETRY_WITH_LOCAL);
+      source_rate = 128;
+      model_lead = '{128, 128, 128};
+      go();
+      core_cycles(300);
+      stream_stop = 1'b1;
+      for (int n = 0; n < 3000 && (offer_valid || link_next < stream.size()); n++)
+        @(posedge core_clk);
+      watermark_log.delete();
+      core_cycles(620);
+      check_refresh(last_accepted_tag, last_accepted_time, "prim_valid low");
+      quiet(2000, 1'b1);
+
+      note("binner stalled, prim_valid high with prim_ready low for 600 cycles");
+      bin_mode = 1;
+      source_rate = 256;
+      go();
+      for (int n = 0; n < 1000 && !(prim_valid && !prim_ready &&
+                                    $realtime - last_accepted_time > 20.0 * (core_high + core_low));
+           n++)
+        @(posedge core_clk);
+      stream_stop = 1'b1;
+      watermark_log.delete();
+      core_cycles(600);
+      if (!prim_valid || prim_ready)
+        fail("prim_valid high with prim_ready low was not reached");
+      check_refresh(last_accepted_tag, last_accepted_time, "prim_ready low");
+      quiet(3000, 1'b1);
+
+      note("CORE reset, then 400 cycles without a marker");
+      source_on = 1'b0;
+      pulse_core_reset(0.6, 10);
+      wait_ready(40);
+      earlier = ring_watermarks;
+      core_cycles(400);
+      if (ring_watermarks != earlier)
+        fail($sformatf("%0d watermarks sent after a CORE reset before any marker", ring_watermarks - earlier));
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_on = 1'b1;
+      go();
+      core_cycles(400);
+      finish_run();
+    endtask
+
+    static task run_credit_hungry();
+      int base_hungry;
+      int base_inject;
+      setup(3, 64, 64, 64);
+      note("credit fields mostly taken, hungry fields for this die");
+      traffic(1, 2, 2, 2, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      source_rate = 160;
+      bin_mode = 2;
+      bin_rate = 200;
+      credit_noise = 200;
+      hungry_self_rate = 16;
+      pass_rate = 96;
+      send_rate = 200;
+      go();
+      core_cycles(700);
+      note("queues filled, then a CORE reset flushes them");
+      bin_mode = 1;
+      core_cycles(400);
+      pulse_core_reset(0.4, 12);
+      bin_mode = 2;
+      core_cycles(300);
+      quiet(3000, 1'b1);
+
+      note("hungry field of another die on every flit");
+      credit_noise = 0;
+      hungry_self_rate = 0;
+      traffic(1, 0, 0, 0, GEOMETRY_REMOTE_ANY, GEOMETRY_WITH_LOCAL);
+      source_rate = 256;
+      pass_rate = 0;
+      send_rate = 16;
+      receiver_delay = 2;
+      go();
+      core_cycles(200);
+      hungry_die = die_plus(1);
+      runs_of_seven = 0;
+      inject_run = 0;
+      hungry_on = 1'b1;
+      throttle_check = 1'b1;
+      ring_cycles(300);
+      throttle_check = 1'b0;
+      hungry_on = 1'b0;
+      note($sformatf("%0d runs of 7 injections while throttled", runs_of_seven));
+      if (runs_of_seven == 0)
+        fail("no run of 7 injections while throttled");
+      ring_cycles(20);
+      max_free_run = 0;
+      free_run = 0;
+      ring_cycles(150);
+      if (max_free_run <= 8)
+        fail($sformatf("at most %0d consecutive injections without a hungry die", max_free_run));
+
+      note("ring full of pass-through flits");
+      base_hungry = hungry_fields;
+      base_inject = injections;
+      slot_mode = SLOT_FLOOD;
+      ring_cycles(400);
+      note($sformatf("%0d hungry fields and %0d injections in 400 ring_clk cycles", hungry_fields - base_hungry,
+                     injections - base_inject));
+      if (hungry_fields == base_hungry)
+        fail("this die never hungry with every slot taken");
+      if (injections - base_inject < 5)
+        fail("this die starved with every slot taken");
+      finish_run();
+    endtask
+
+    static task run_scan();
+      setup(0, 64, 64, 64);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      go();
+      core_cycles(300);
+      quiet(3000, 1'b1);
+
+      note("scan shift, capture, shift");
+      source_on = 1'b0;
+      model_on = 1'b0;
+      check_core = 1'b0;
+      check_ring = 1'b0;
+      ring_cycles(8);
+      @(negedge scan_clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (12) begin
+        @(negedge scan_clk);
+        scan_core_in = 8'(rand_run(256));
+        scan_ring_in = 4'(rand_run(16));
+      end
+      @(negedge scan_clk);
+      scan_en = 1'b0;
+      #20.0;
+      repeat (2) begin
+        scan_trigger = 1'b1;
+        #(8.3);
+        scan_trigger = 1'b0;
+        #(8.7);
+      end
+      @(negedge scan_clk);
+      scan_en = 1'b1;
+      repeat (4) begin
+        @(negedge scan_clk);
+        scan_core_in = 8'(rand_run(256));
+        scan_ring_in = 4'(rand_run(16));
+      end
+      @(negedge scan_clk);
+      scan_en = 1'b0;
+      scan_core_in = '0;
+      scan_ring_in = '0;
+      #3.0;
+      test_mode = 1'b0;
+
+      // Give the clock controllers time to return to the PLL clocks
+      note("functional mode, both resets");
+      #20.0;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      core_reset_begin();
+      ring_reset_begin();
+      prev_both_high = 1'b1;
+      ring_prev_high = 1'b1;
+      last_seen_ok = 1'b0;
+      check_core = 1'b1;
+      check_ring = 1'b1;
+      #(15.0);
+      ring_rst_n = 1'b1;
+      ring_reset_end();
+      #(2.1);
+      core_rst_n = 1'b1;
+      core_reset_end();
+      wait_ready(60);
+      model_on = 1'b1;
+      after_ring_reset(64, 64, 64);
+      write_map(1, 2, 1'b0);
+      model_credits(QUEUE_DEPTH);
+      source_on = 1'b1;
+      go();
+      core_cycles(700);
+      finish_run();
+    endtask
+
+  endclass
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    scan_clock_on = (test_name == "scan");
+    trace = $test$plusargs("trace");
+  end
+
+  initial begin : core_clock
+    realtime total;
+    #0.001;
+    total = $rtoi(core_period * 1000.0 + 0.5) / 1000.0;
+    core_high = $rtoi(core_period * 500.0) / 1000.0;
+    core_low = total - core_high;
+    bench::note($sformatf("core_clk period %0.3f ns, ring_clk %0.3f ns", total, RING_PERIOD));
+    #0.299;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_low - SAMPLE_LEAD);
+      bench::sample_core();
+      #(SAMPLE_LEAD);
+    end
+  end
+
+  initial begin : ring_clock
+    #0.1;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0 - SAMPLE_LEAD);
+      bench::sample_ring();
+      #(SAMPLE_LEAD);
+    end
+  end
+
+  initial begin : scan_clock
+    #0.002;
+    if (scan_clock_on) begin
+      #0.2;
+      forever begin
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = 1'b0;
+        #(SCAN_PERIOD / 2.0);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    #(DRIVE_LAG);
+    core_cycle++;
+    if (check_core && core_sample_ok)
+      bench::core_monitor();
+    core_sample_ok = 1'b1;
+    bench::core_drive();
+  end
+
+  always @(posedge ring_clk) begin
+    #(DRIVE_LAG);
+    ring_cycle++;
+    if (check_ring && ring_sample_ok)
+      bench::ring_monitor();
+    ring_sample_ok = 1'b1;
+    bench::ring_model();
+    bench::ring_drive();
+  end
+
+  // Watchdog
+  initial begin
+    #(40000.0);
+    bench::fail("watchdog, the run did not finish in 40 us");
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #1.0;
+    case (test_name)
+      "workload": bench::run_workload();
+      "order": bench::run_order();
+      "rates": bench::run_rates();
+      "core_reset": bench::run_core_reset();
+      "ring_reset": bench::run_ring_reset();
+      "markers": bench::run_markers();
+      "map": bench::run_map();
+      "stall": bench::run_stall();
+      "overflow": bench::run_overflow();
+      "refresh": bench::run_refresh();
+      "credit_hungry": bench::run_credit_hungry();
+      "scan": bench::run_scan();
+      default: begin
+        bench::fail($sformatf("no run named %s", test_name));
+        $display("BENCH FAIL %0d errors", errors);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
