@@ -114,30 +114,69 @@ module pbx_tb;
   logic [3:0]   scan_ring_in = '0;
   logic [3:0]   scan_ring_out;
 
+  // Pin copies of the driven inputs
+  logic pin_core_rst_n;
+  logic pin_ring_rst_n;
+  logic [1:0] pin_die_id;
+  logic pin_prim_valid;
+  logic [255:0] pin_prim_data;
+  logic pin_bin_ready;
+  logic [223:0] pin_ring_in_flit;
+  logic pin_test_mode;
+  logic pin_scan_en;
+  logic pin_scan_trigger;
+  logic [7:0] pin_scan_core_in;
+  logic [3:0] pin_scan_ring_in;
+
   pbx dut (
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .scan_clk      (scan_clk),
-    .core_rst_n    (core_rst_n),
-    .ring_rst_n    (ring_rst_n),
-    .die_id        (die_id),
-    .prim_valid    (prim_valid),
+    .core_rst_n    (pin_core_rst_n),
+    .ring_rst_n    (pin_ring_rst_n),
+    .die_id        (pin_die_id),
+    .prim_valid    (pin_prim_valid),
     .prim_ready    (prim_ready),
-    .prim_data     (prim_data),
+    .prim_data     (pin_prim_data),
     .bin_valid     (bin_valid),
-    .bin_ready     (bin_ready),
+    .bin_ready     (pin_bin_ready),
     .bin_data      (bin_data),
-    .ring_in_flit  (ring_in_flit),
+    .ring_in_flit  (pin_ring_in_flit),
     .ring_out_flit (ring_out_flit),
     .ring_error    (ring_error),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_trigger  (scan_trigger),
-    .scan_core_in  (scan_core_in),
+    .test_mode     (pin_test_mode),
+    .scan_en       (pin_scan_en),
+    .scan_trigger  (pin_scan_trigger),
+    .scan_core_in  (pin_scan_core_in),
     .scan_core_out (scan_core_out),
-    .scan_ring_in  (scan_ring_in),
+    .scan_ring_in  (pin_scan_ring_in),
     .scan_ring_out (scan_ring_out)
   );
+
+
+  // Copy the inputs at module level, since the design does not see writes made inside class methods
+  task automatic drive_pins();
+    pin_core_rst_n = core_rst_n;
+    pin_ring_rst_n = ring_rst_n;
+    pin_die_id = die_id;
+    pin_prim_valid = prim_valid;
+    pin_prim_data = prim_data;
+    pin_bin_ready = bin_ready;
+    pin_ring_in_flit = ring_in_flit;
+    pin_test_mode = test_mode;
+    pin_scan_en = scan_en;
+    pin_scan_trigger = scan_trigger;
+    pin_scan_core_in = scan_core_in;
+    pin_scan_ring_in = scan_ring_in;
+  endtask
+
+  initial begin
+    drive_pins();
+    forever begin
+      #0.01;
+      drive_pins();
+    end
+  end
 
   // Run selection
   string test_name = "workload";
