@@ -132,7 +132,7 @@ Primitive record
 Tile ownership
 --------------
 
-The screen is cut into tiles of 64 by 64 pixels. The ownership map holds ``MAP_ENTRIES`` two-bit owner fields in ``MAP_COLUMNS`` columns and ``MAP_ROWS`` rows. ``MAP_COLUMNS`` is 32 when ``MAP_ENTRIES`` is 512 and 16 otherwise, and ``MAP_ROWS`` is ``MAP_ENTRIES / MAP_COLUMNS``. Entry ``row * MAP_COLUMNS + column`` names the owner of that tile.
+The screen is cut into tiles of 64 by 64 pixels. The ownership map holds ``MAP_ENTRIES`` two-bit owner fields, 512 in this implementation (the parameter takes 128, 256 or 512), in ``MAP_COLUMNS`` columns and ``MAP_ROWS`` rows. ``MAP_COLUMNS`` is 32 when ``MAP_ENTRIES`` is 512 and 16 otherwise, and ``MAP_ROWS`` is ``MAP_ENTRIES / MAP_COLUMNS``. Entry ``row * MAP_COLUMNS + column`` names the owner of that tile.
 
 For a record, the bounding box is the minimum and maximum of the three vertices in x and in y. Each bound is divided by 64 (``>> 6``) and clamped to the last column or row. The tile range is ``col_min``, ``col_max``, ``row_min`` and ``row_max``. The owner mask has bit ``d`` set when any tile in the range is owned by die ``d``. A record is written once into the bucket of each die in its owner mask.
 

@@ -3,7 +3,7 @@
 module pbx
   import pbx_pkg::*;
 #(
-  parameter int MAP_ENTRIES = 256
+  parameter int MAP_ENTRIES = 512
 ) (
   input  logic                   core_clk,
   input  logic                   ring_clk,

@@ -1,0 +1,52 @@
+# Flow settings for pbx
+
+# Design
+DESIGN          ?= pbx
+MAP_ENTRIES     ?= 512
+BUILD_DIR       ?= build/$(DESIGN)
+THREADS         ?= 8
+
+# Platform
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR         ?= $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF        ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_FLAVORS      ?= L R SL
+MACRO_MASTERS   ?= fakeregfile_128x64 fakeregfile_64x64
+
+# Synthesis
+SYNTH_PERIOD_PS ?= 850
+FLOP_VT         ?= L
+ABC_VT_FLAVORS  ?= L R
+DONT_USE_CELLS  ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+SLVT_SHARE_MAX  ?= 25
+
+# Floorplan
+CORE_UTIL       ?= 54
+UTIL_BAND       ?= 46 56
+ASPECT_RATIO    ?= 1.6
+GROWTH_PCT      ?= 30
+CORE_MARGIN_UM  ?= 2.16
+MACRO_HALO_UM   ?= 1.08
+PIN_CHANNEL_UM  ?= 5.4
+PAIR_GAP_UM     ?= 4.32
+INGEST_BAND_PCT ?= 17
+MERGE_BAND_PCT  ?= 15
+RING_BAND_MIN_UM ?= 10.8
+RING_PIN_PITCH_UM ?= 0.192
+OCC_OFFSET_UM   ?= 4.32
+TAP_DISTANCE_UM ?= 25
+TOP_ROUTING     ?= M7
+
+# Placement
+PLACE_DENSITY   ?= 0.62
+SETUP_MARGIN_PS ?= 10
+HOLD_MARGIN_PS  ?= 10
+
+# Clock tree
+CTS_BUFFERS     ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
+CTS_WIRE_LAYER  ?= M5
+
+# Scan
+CORE_CHAINS     ?= 8
+RING_CHAINS     ?= 4
