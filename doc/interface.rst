@@ -192,9 +192,9 @@ A flit is a 32-bit header in bits 31:0 and a 192-bit entry field in bits 223:32.
    * - 20:19
      - Hungry die
    * - 31:21
-     - Reserved, sent as zero, ignored
+     - Reserved, ignored. Forwarded with a passing flit, zero in every other flit.
 
-The credit and hungry fields ride on every flit, idle flits included, and are independent of the flit kind. An idle flit sent by this block has zero in its kind, destination, source and entry fields.
+The credit and hungry fields ride on every flit, idle flits included, and are independent of the flit kind. A free credit or hungry field (valid bit 0) is sent with its other bits zero. An idle flit sent by this block has zero in its kind, destination, source and entry fields.
 
 A credit configuration flit carries the credit count toward die 0 in entry bits 6:0, die 1 in bits 14:8, die 2 in bits 22:16 and die 3 in bits 30:24 (flit bits 38:32 and so on). The value for the die's own number is ignored, and a value above 64 is taken as 64.
 
@@ -211,7 +211,7 @@ At R1 the block handles the flit's header:
 - A credit configuration flit whose destination is this die sets the sender's credit counters. Its slot is free at R2.
 - A reserved flit (kind 3) whose destination is this die, or an entry flit whose destination and source are both this die, is discarded and sets ``ring_error``. Its slot is free at R2.
 - Any other entry, credit configuration or reserved flit passes through unchanged.
-- A valid credit field whose ``to`` is this die raises the sender's counter for ``from`` by the count, and the field is cleared (free).
+- A valid credit field whose ``to`` is this die raises the sender's counter for ``from`` by the count, and the field is cleared (free). A field whose ``from`` is also this die is cleared and ignored. A counter stops at 127.
 - A valid hungry field whose die is this die is cleared (free).
 
 At R2 the block puts its own flit into a free slot, if it has one and may inject, and fills a free credit field or hungry field. A pass-through flit always keeps its slot.
@@ -225,12 +225,12 @@ The sender keeps a credit counter for each other die, which the ring reset sets 
 
 A bucket can be served when it has an entry ready and its destination has a credit. Buckets whose next entry is a record are served round-robin among those that can be served. A bucket whose next entry is a watermark is served only in a slot that no record bucket can use, or once that watermark has waited 64 ``ring_clk`` cycles at the head, after which it takes part in the round-robin like a record. When several buckets can be served, the order between them is round-robin and is otherwise free; every entry of one bucket leaves in the order it was written.
 
-A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*. It writes its number into the hungry field of every flit it sends in which that field is free, and stops being hungry when it injects. A die that sees another die's number in the hungry field at R1 in a cycle is *throttled* in that cycle. The die counts its injections since it last left a free slot empty. When the count has reached 7 and the die is throttled, it leaves the free slot of that cycle empty and the count starts again. Without a hungry die nothing is throttled, and a die alone can inject a flit in every ``ring_clk`` cycle.
+A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*. It writes its number into the hungry field of every flit it sends in which that field is free, and stops being hungry when it injects. A die with no entry that it may send is not hungry either, and its wait starts again. A die is *throttled* for a slot when the flit in that slot carried another die's number in its hungry field at R1. The die counts its injections since it last left a free slot empty. When the count has reached 7 and the die is throttled for a free slot, it leaves that slot empty and the count starts again. Without a hungry die nothing is throttled, and a die alone can inject a flit in every ``ring_clk`` cycle.
 
 Ingress queues and credit return
 --------------------------------
 
-Each other die has an ingress queue of 64 entries, written on ``ring_clk`` and read on ``core_clk``. Queue ``q`` (0 to 2) holds the entries from die ``(die_id + 1 + q) mod 4``. An entry flit for a full queue is dropped and sets ``ring_error``.
+Each other die has an ingress queue of 64 entries, written on ``ring_clk`` and read on ``core_clk``. Queue ``q`` (0 to 2) holds the entries from die ``(die_id + 1 + q) mod 4``. An entry flit for a full queue is dropped and sets ``ring_error``, and earns no credit. From a CORE reset until the queue is ready again, entry flits for this die are dropped without an error, and the records and watermarks among them are credited.
 
 The receiver keeps, for each source, the number of credits it owes. The count rises by one when the merge frees a record or watermark entry of that source, when an entry flit of that source is dropped during a CORE reset, and for every record or watermark entry that a CORE reset flushes from the queue. Map configuration entries earn no credit. The receiver fills at most one credit field in every 4 ``ring_clk`` cycles, only a free one, and never overwrites a valid field. It serves the sources with a count above zero in turn, and returns that source's whole count, up to 127, in one field.
 

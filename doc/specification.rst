@@ -219,8 +219,8 @@ All figures are at SS, 0.63 V and 100 C, with a 5% derate on cells and nets.
    * - Pass-through
      - three stages, about 95 um apart, one RING cycle each
      - 4 RING cycles from launch upstream to capture downstream
-   * - Bucket read to flit register
-     - 240 ps macro access, then the 3:1 mux
+   * - Bucket read to prefetch register
+     - 240 ps macro access, then the register; the 3:1 flit mux starts from registers
      - 218 ps plus the 10% derate
    * - Merge head registers to output buffer
      - registered compare results, 4:1 mux of 192 bits
