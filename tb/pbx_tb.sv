@@ -22,6 +22,7 @@ module pbx_tb;
   localparam int GEOMETRY_REMOTE = 3;
   localparam int GEOMETRY_WITH_LOCAL = 4;
   localparam int GEOMETRY_REMOTE_ANY = 5;
+  localparam int GEOMETRY_RANGES = 6;
 
   // Ring slot policies of the die model
   localparam int SLOT_NORMAL = 0;
@@ -31,6 +32,14 @@ module pbx_tb;
   // Model queue item kinds
   localparam int ITEM_RECORD = 0;
   localparam int ITEM_WATERMARK = 1;
+  localparam int ITEM_RESERVED = 2;
+  localparam int ITEM_MAP = 3;
+
+  // Test-mode checks
+  localparam int SHIFT_LEAD_EDGES = 6;
+  localparam int SHIFT_SEQUENCE = 8;
+  localparam realtime PULSE_WINDOW = 10.0;
+  localparam int RING_BLOCK_EDGE = 6;
 
   typedef struct {
     int           serial;
@@ -357,6 +366,37 @@ module pbx_tb;
   logic         measure_ring = 1'b0;
   int           measured_ring_cycles = 0;
   int           window_ring = 0;
+  int           mix_rate = 0;
+  arrival_t     mix_marks [$];
+  logic         ring_manual = 1'b0;
+  logic         credit_quiet = 1'b1;
+  int           credit_quiet_end = -1;
+  logic         credit_reported = 1'b0;
+
+  // Ring reset as seen on the CORE side
+  int           ring_low_edges = 0;
+  logic         ring_ready_reported = 1'b0;
+  logic         loopback_blocked = 1'b0;
+  int           blocked_transfers = 0;
+  logic         resumed [3] = '{1'b0, 1'b0, 1'b0};
+
+  // Port watch in scan shift and capture
+  realtime      scan_origin = 0.0;
+  logic         watch_core = 1'b0;
+  logic         watch_ring = 1'b0;
+  logic         watch_shift = 1'b0;
+  realtime      capture_quiet_from = 1.0e9;
+  logic         core_watch_have = 1'b0;
+  realtime      core_watch_time;
+  logic [193:0] core_watch_last;
+  logic         core_watch_ready;
+  logic         ring_watch_have = 1'b0;
+  realtime      ring_watch_time;
+  logic [224:0] ring_watch_last;
+  int           core_moves = 0;
+  int           ring_moves = 0;
+  int           watch_transfers = 0;
+  logic [1:0]   random_owner [512];
 
   // Keep the bench steps as class methods, so Verilator compiles each once instead of inlining it at every call
   class bench;
@@ -406,6 +446,7 @@ module pbx_tb;
         case (stream_id)
           0: begin seed_core = shuffle(seed_core); value[i*32 +: 32] = seed_core; end
           1: begin seed_ring = shuffle(seed_ring); value[i*32 +: 32] = seed_ring; end
+          3: begin seed_run = shuffle(seed_run); value[i*32 +: 32] = seed_run; end
           default: begin seed_stream = shuffle(seed_stream); value[i*32 +: 32] = seed_stream; end
         endcase
       end
@@ -454,8 +495,15 @@ module pbx_tb;
       case (pattern)
         1: return 2'(((column >> 2) + (row >> 2) + 1) & 3);
         2: return 2'(((column >> 1) + 3 * (row >> 1) + (row & 1)) & 3);
+        3: return random_owner[index];
         default: return die_id;
       endcase
+    endfunction
+
+    // Draw every owner field of a new map
+    static function void shuffle_map();
+      for (int i = 0; i < 512; i++)
+        random_owner[i] = 2'(rand_run(4));
     endfunction
 
     static function void set_map(int pattern);
@@ -572,6 +620,50 @@ module pbx_tb;
                            y + rand_stream(height), x + rand_stream(width), y + rand_stream(height));
     endfunction
 
+    // Tile count of one side of a range, mostly small so that single map entries decide the mask
+    static function int range_size(int tiles);
+      int size;
+      case (rand_stream(8))
+        0, 1, 2, 3: size = 1;
+        4, 5: size = 2 + rand_stream(2);
+        6: size = 1 + rand_stream(tiles / 2);
+        default: size = 1 + rand_stream(tiles);
+      endcase
+      return size > tiles ? tiles : size;
+    endfunction
+
+    // Order three coordinates that span exactly the tiles first to last
+    static function void spread(int first, int last, int tiles, output int low, output int high, output int middle);
+      low = first * 64 + rand_stream(64);
+      high = last * 64 + rand_stream(64);
+      if (last == tiles - 1 && rand_stream(4) == 0)
+        high += rand_stream(65536 - tiles * 64);
+      if (first == last && high < low) begin
+        int swap;
+        swap = low;
+        low = high;
+        high = swap;
+      end
+      middle = low + rand_stream(high - low + 1);
+    endfunction
+
+    static function logic [95:0] tile_range();
+      int width, height, column, row;
+      int x [3];
+      int y [3];
+      int order_x, order_y;
+      width = range_size(map_columns);
+      height = range_size(map_rows);
+      column = rand_stream(map_columns - width + 1);
+      row = rand_stream(map_rows - height + 1);
+      spread(column, column + width - 1, map_columns, x[0], x[1], x[2]);
+      spread(row, row + height - 1, map_rows, y[0], y[1], y[2]);
+      order_x = rand_stream(3);
+      order_y = rand_stream(3);
+      return pack_vertices(x[order_x], y[order_y], x[(order_x + 1) % 3], y[(order_y + 2) % 3], x[(order_x + 2) % 3],
+                           y[(order_y + 1) % 3]);
+    endfunction
+
     static function logic [95:0] mixed_geometry();
       int pick;
       pick = rand_stream(10);
@@ -596,6 +688,11 @@ module pbx_tb;
             return tile_pair(die_plus(2), die_plus(3));
           else
             return single_tile(die_plus(2 + rand_stream(2)));
+        GEOMETRY_RANGES:
+          if (rand_stream(10) == 0)
+            return random_box();
+          else
+            return tile_range();
         GEOMETRY_WITH_LOCAL:
           case (rand_stream(10))
             0, 1, 2, 3: return single_tile(die_id);
@@ -858,11 +955,14 @@ module pbx_tb;
             copies.delete(k);
       end else if (!is_mark) begin
         int head;
+        string what;
         head = first_copy(i);
+        what = "record";
+        if (head >= 0 && copies[head].marker)
+          what = "marker watermark";
         if (head >= 0)
           fail($sformatf("record %s to die %0d out of order or unexpected, next expected is %s %s", hex_tag(tag),
-                         die_plus(1 + i), copies[head].marker ? "marker watermark" : "record",
-                         hex_tag(copies[head].tag)));
+                         die_plus(1 + i), what, hex_tag(copies[head].tag)));
         else
           fail($sformatf("record %s to die %0d was not expected", hex_tag(tag), die_plus(1 + i)));
       end else begin
@@ -931,7 +1031,9 @@ module pbx_tb;
         need_watermark[i] = 1'b1;
         last_send[i] = ring_cycle;
         last_credit_field[i] = -100;
+        resumed[i] = 1'b0;
       end
+      mix_marks.delete();
       config_queue.delete();
       grants_in_flight = 0;
       busy_run = 0;
@@ -1112,6 +1214,27 @@ module pbx_tb;
       end
       prev_both_high = !in_reset;
 
+      // Count records that leave after the ring reset, until every remote source has sent an entry again
+      if (!seen_ring_rst_n) begin
+        ring_low_edges++;
+        if (ring_low_edges >= 4 && seen_prim_ready && !ring_ready_reported) begin
+          fail($sformatf("prim_ready high at core_clk edge %0d of a ring reset", ring_low_edges));
+          ring_ready_reported = 1'b1;
+        end
+        if (ring_low_edges == RING_BLOCK_EDGE) begin
+          loopback_blocked = 1'b1;
+          blocked_transfers = 0;
+        end
+      end else begin
+        ring_low_edges = 0;
+        ring_ready_reported = 1'b0;
+        if (loopback_blocked && resumed[0] && resumed[1] && resumed[2]) begin
+          loopback_blocked = 1'b0;
+          if (trace)
+            note($sformatf("%0d records left between the ring reset and the first remote entries", blocked_transfers));
+        end
+      end
+
       // Accept a primitive transfer
       transfer = seen_prim_valid && seen_prim_ready;
       if (transfer) begin
@@ -1132,6 +1255,12 @@ module pbx_tb;
         bin_deliver(seen_bin_data);
         if (measure_core)
           window_bin++;
+        if (loopback_blocked) begin
+          blocked_transfers++;
+          if (blocked_transfers == 3)
+            fail({$sformatf("record %s is the third on bin_data after the ring reset, ", hex_tag(seen_bin_data[15:0])),
+                  "before every remote source sent an entry again"});
+        end
       end
       if (last_seen_ok && last_bin_valid && !last_bin_ready && last_core_rst_n && seen_core_rst_n) begin
         if (!seen_bin_valid)
@@ -1235,6 +1364,15 @@ module pbx_tb;
       i = int'(2'(flit[8:7] - die_id - 2'd1));
       model_credit[i] += int'(flit[17:11]);
       returned[i] += int'(flit[17:11]);
+
+      // Take back the queue space of mixed entries once an entry sent after them is freed
+      for (int k = 0; k < mix_marks.size(); ) begin
+        if (mix_marks[k].die == i && returned[i] > mix_marks[k].at) begin
+          mix_marks.delete(k);
+          model_credit[i]++;
+        end else
+          k++;
+      end
       if (returned[i] > sent_entries[i] + optional_credits[i])
         fail($sformatf("die %0d got %0d credits back for %0d record and watermark flits", flit[8:7], returned[i],
                        sent_entries[i]));
@@ -1281,6 +1419,21 @@ module pbx_tb;
       end
       if (seen[31:21] != '0)
         fail($sformatf("reserved header bits %h on ring_out", seen[31:21]));
+
+      // Check that no credit field of this die leaves between a ring reset and the first entry for this die
+      if (!ring_seen_reset_n && ring_reset_edges >= 6) begin
+        credit_quiet = 1'b1;
+        credit_reported = 1'b0;
+      end
+      if (ring_cycle > 4 && seen[6] && (credit_quiet || ring_cycle - 4 <= credit_quiet_end) && !credit_reported) begin
+        logic [223:0] sent;
+        sent = history[(ring_cycle - 4) % HISTORY].flit;
+        if (!sent[6] || sent[8:7] == die_id || seen[17:6] != sent[17:6]) begin
+          fail($sformatf("credit field to %0d from %0d count %0d on ring_out after a ring reset, before any entry came",
+                         seen[8:7], seen[10:9], seen[17:11]));
+          credit_reported = 1'b1;
+        end
+      end
       if (!ring_seen_reset_n && ring_reset_edges >= 6) begin
         if ((seen[5:0] != '0 || seen[223:32] != '0 || seen[6] || seen[18]) && !reset_idle_reported) begin
           fail($sformatf("ring_out %h is not idle during the ring reset", seen));
@@ -1361,6 +1514,7 @@ module pbx_tb;
           break;
         if (stream[model_next[i]].origin == me && !stream[model_next[i]].ghost &&
             stream[model_next[i]].mask[die_id]) begin
+          mix_entries(i);
           push_model(i, ITEM_RECORD, stream[model_next[i]].entry);
           model_last_written[i] = stream[model_next[i]].serial;
         end
@@ -1373,9 +1527,37 @@ module pbx_tb;
         entry = '0;
         entry[15:0] = 16'(front);
         entry[17:16] = 2'd1;
+        mix_entries(i);
         push_model(i, ITEM_WATERMARK, entry);
         model_last_written[i] = front;
         need_watermark[i] = 1'b0;
+      end
+    endfunction
+
+    // Put reserved entries and rewrites of the current map ahead of the next record or watermark
+    static function void mix_entries(int i);
+      if (mix_rate == 0 || rand_ring(256) >= mix_rate)
+        return;
+      for (int n = 1 + rand_ring(3); n > 0; n--) begin
+        logic [255:0] bits;
+        logic [191:0] entry;
+        int base;
+        bits = wide_random(1);
+        entry = bits[191:0];
+        if (rand_ring(3) != 0) begin
+          entry[17:16] = 2'd3;
+          push_model(i, ITEM_RESERVED, entry);
+          continue;
+        end
+        entry[17:16] = 2'd2;
+        base = 64 * rand_ring(map_entries / 64);
+        if (rand_ring(4) == 0)
+          base = 1 + rand_ring(511);
+        entry[26:18] = 9'(base);
+        if (base % 64 == 0 && base < map_entries)
+          for (int k = 0; k < 64; k++)
+            entry[64 + 2 * k +: 2] = map_owner[base + k];
+        push_model(i, ITEM_MAP, entry);
       end
     endfunction
 
@@ -1420,8 +1602,21 @@ module pbx_tb;
           model_queue.delete(model_head(i));
           next_sender = (i + 1) % 3;
           model_credit[i]--;
-          last_send[i] = ring_cycle;
-          sent_entries[i]++;
+          if (item.kind == ITEM_RESERVED)
+            optional_credits[i]++;
+          if (item.kind == ITEM_MAP)
+            map_sent[i]++;
+          if (item.kind == ITEM_RESERVED || item.kind == ITEM_MAP)
+            mix_marks.push_back('{die: i, at: sent_entries[i]});
+          else begin
+            last_send[i] = ring_cycle;
+            sent_entries[i]++;
+            resumed[i] = 1'b1;
+            if (credit_quiet) begin
+              credit_quiet = 1'b0;
+              credit_quiet_end = ring_cycle;
+            end
+          end
           if (trace)
             note($sformatf("ring_in from die %0d %h", die_plus(1 + i), item.entry));
           if (item.kind == ITEM_RECORD) begin
@@ -1587,7 +1782,8 @@ module pbx_tb;
       slot.throttled = throttle_check && hungry_run >= 8;
       slot.flit = flit;
       history[ring_cycle % HISTORY] = slot;
-      ring_in_flit = flit;
+      if (!ring_manual)
+        ring_in_flit = flit;
     endtask
 
     // Sequencer helpers
@@ -1699,8 +1895,8 @@ module pbx_tb;
         pending = {pending, $sformatf("%0d entries due on bin_data, %0d copies due on the ring, ", mandatory_bin(),
                                       mandatory_copies())};
         for (int i = 0; i < 3; i++)
-          pending = {pending, $sformatf("die %0d credits %0d of %0d back, ", die_plus(1 + i), returned[i],
-                                        sent_entries[i])};
+          pending = {pending, $sformatf("die %0d credits %0d of %0d back and %0d left, ", die_plus(1 + i), returned[i],
+                                        sent_entries[i], model_credit[i])};
         foreach (bin_expect[tag])
           if (!bin_expect[tag].optional) begin
             pending = {pending, $sformatf("first due on bin_data %s from die %0d", hex_tag(16'(tag)),
@@ -1714,7 +1910,11 @@ module pbx_tb;
         if (returned[i] > sent_entries[i])
           sent_entries[i] = returned[i];
         optional_credits[i] = 0;
+        foreach (mix_marks[k])
+          if (mix_marks[k].die == i)
+            model_credit[i]++;
       end
+      mix_marks.delete();
       drain_mode = 1'b0;
     endtask
 
@@ -1829,9 +2029,10 @@ module pbx_tb;
       quiet(4000, 1'b1);
       if (ring_error)
         fail("ring_error high at the end of the run");
-      note($sformatf({"%0d records and %0d markers accepted, %0d entries on bin_data, ",
-                      "%0d records and %0d watermarks sent on the ring, %0d pass-through flits"},
-                     accepted_records, accepted_markers, bin_delivered, ring_records, ring_watermarks, pass_count));
+      note({$sformatf("%0d records and %0d markers accepted, %0d entries on bin_data, ", accepted_records,
+                      accepted_markers, bin_delivered),
+            $sformatf("%0d records and %0d watermarks sent on the ring, %0d pass-through flits", ring_records,
+                      ring_watermarks, pass_count)});
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -1979,7 +2180,9 @@ module pbx_tb;
 
     static task run_ring_reset();
       real phases [3];
+      real late_phases [3];
       phases = '{0.1, 0.45, 0.8};
+      late_phases = '{0.25, 0.6, 0.9};
       setup(1, 64, 64, 64);
       traffic(3, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
       source_rate = 200;
@@ -1998,6 +2201,28 @@ module pbx_tb;
         source_rate = 200;
       end
       core_cycles(300);
+      quiet(3000, 1'b1);
+
+      note("ring resets with loopback records backed up and the binner ready from the reset on");
+      go();
+      for (int k = 0; k < 3; k++) begin
+        int waiting;
+        bin_mode = 1;
+        source_rate = 256;
+        core_cycles(60 + rand_run(40));
+        bin_mode = 0;
+        waiting = local_pending();
+        pulse_ring_reset(late_phases[k], 20 + 15 * k);
+        wait_ready(40);
+        after_ring_reset(64, 64, 64);
+        for (int n = 0; n < 400 && loopback_blocked; n++)
+          @(posedge core_clk);
+        note($sformatf("%0d of %0d waiting records on bin_data between the ring reset and the first remote entries",
+                       blocked_transfers, waiting));
+        source_rate = 200;
+        bin_mode = 2;
+        core_cycles(120);
+      end
       quiet(3000, 1'b1);
 
       note("ring reset with the binner stalled, credits 100, 64 and 30, traffic at full rate");
@@ -2099,6 +2324,7 @@ module pbx_tb;
     endtask
 
     static task run_map();
+      int code [512];
       setup(3, 64, 64, 64);
       traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
       source_rate = 200;
@@ -2135,6 +2361,42 @@ module pbx_tb;
       quiet(1000, 1'b1);
       go();
       core_cycles(400);
+
+      // Draw every owner field, so that a wrong map address changes masks
+      for (int k = 0; k < 3; k++) begin
+        quiet(3000, 1'b1);
+        if (k == 0)
+          note("random map, records over random tile ranges");
+        else
+          note("random map, records over random tile ranges, reserved and map entries mixed into the queues");
+        shuffle_map();
+        write_map(3, k, k == 1);
+        model_credits(QUEUE_DEPTH);
+        quiet(1000, 1'b1);
+        traffic(3, 1, 1, 1, GEOMETRY_RANGES, GEOMETRY_WITH_LOCAL);
+        mix_rate = k == 0 ? 0 : 64;
+        send_rate = 200;
+        go();
+        core_cycles(300);
+      end
+      mix_rate = 0;
+      quiet(3000, 1'b1);
+      model_credits(QUEUE_DEPTH);
+
+      // Give entries one address bit apart owners an odd step apart, so that some map tells them apart for every die
+      note("one-tile records on every tile under four maps of shifted owner codes");
+      for (int i = 0; i < 512; i++)
+        code[i] = 2 * rand_run(2) + ($countones(i) & 1);
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 512; i++)
+          random_owner[i] = 2'(code[i] + k);
+        write_map(3, k % 3, 1'b0);
+        model_credits(QUEUE_DEPTH);
+        quiet(1000, 1'b1);
+        for (int tile = 0; tile < map_entries; tile++)
+          push_local_record(vertices_in_tiles(tile, tile));
+        quiet(3000, 1'b1);
+      end
       finish_run();
     endtask
 
@@ -2382,38 +2644,199 @@ module pbx_tb;
       finish_run();
     endtask
 
+    // Watch the ports in scan shift and capture, with the values sampled before every edge of the pin clocks
+    static function logic scan_rise_between(realtime from, realtime to);
+      realtime rise;
+      if (to + 0.005 < scan_origin)
+        return 1'b0;
+      rise = scan_origin + SCAN_PERIOD * $rtoi((to + 0.005 - scan_origin) / SCAN_PERIOD);
+      return rise > from - 0.005;
+    endfunction
+
+    static function void watch_core_edge();
+      logic [193:0] now;
+      realtime at;
+      now = {seen_prim_ready, seen_bin_valid, seen_bin_data};
+      at = $realtime - DRIVE_LAG - SAMPLE_LEAD;
+      if (core_watch_have && now != core_watch_last) begin
+        core_moves++;
+        if (watch_shift && !scan_rise_between(core_watch_time, at))
+          fail("CORE outputs moved between two scan_clk edges in shift");
+        if (!watch_shift && core_watch_time >= capture_quiet_from)
+          fail("CORE outputs moved between two capture triggers");
+        if (core_watch_last[192] && core_watch_ready) begin
+          bin_deliver(core_watch_last[191:0]);
+          watch_transfers++;
+        end else if (core_watch_last[192] && (!now[192] || now[191:0] != core_watch_last[191:0]))
+          fail("bin_valid fell or bin_data changed without a transfer in test mode");
+      end
+      core_watch_last = now;
+      core_watch_ready = seen_bin_ready;
+      core_watch_time = at;
+      core_watch_have = 1'b1;
+    endfunction
+
+    static function void watch_ring_edge();
+      logic [224:0] now;
+      realtime at;
+      now = {seen_ring_error, seen_ring_out};
+      at = $realtime - DRIVE_LAG - SAMPLE_LEAD;
+      if (ring_watch_have && now != ring_watch_last) begin
+        ring_moves++;
+        if (watch_shift && !scan_rise_between(ring_watch_time, at))
+          fail("ring_out moved between two scan_clk edges in shift");
+        if (!watch_shift && ring_watch_time >= capture_quiet_from)
+          fail("ring_out moved between two capture triggers");
+      end
+      ring_watch_last = now;
+      ring_watch_time = at;
+      ring_watch_have = 1'b1;
+    endfunction
+
+    static function void start_watch();
+      core_watch_have = 1'b0;
+      ring_watch_have = 1'b0;
+      watch_shift = 1'b1;
+      watch_core = 1'b1;
+      watch_ring = 1'b1;
+      capture_quiet_from = 1.0e9;
+    endfunction
+
+    // Pass-through flit for the test modes, with credit and hungry fields of other dies or free
+    static function logic [223:0] scan_flit();
+      logic [255:0] bits;
+      logic [223:0] flit;
+      int destination;
+      bits = wide_random(3);
+      destination = 1 + rand_run(3);
+      flit = make_flit(rand_run(10) < 7 ? 2'd1 : 2'(2 + rand_run(2)), die_plus(destination),
+                       die_plus(1 + (destination + rand_run(2)) % 3), bits[191:0]);
+      if (rand_run(2) == 0) begin
+        flit[6] = 1'b1;
+        flit[8:7] = die_plus(1 + rand_run(3));
+        flit[10:9] = 2'(rand_run(4));
+        flit[17:11] = 7'(1 + rand_run(127));
+      end
+      if (rand_run(2) == 0) begin
+        flit[18] = 1'b1;
+        flit[20:19] = die_plus(1 + rand_run(3));
+      end
+      return flit;
+    endfunction
+
+    // Compare a pass-through flit, allowing this die to fill the fields that were free
+    static function logic pass_match(logic [223:0] seen, logic [223:0] sent);
+      if (seen[5:0] != sent[5:0] || seen[223:21] != sent[223:21])
+        return 1'b0;
+      if (sent[6] && seen[17:6] != sent[17:6])
+        return 1'b0;
+      return !sent[18] || seen[20:18] == sent[20:18];
+    endfunction
+
     static task run_scan();
+      logic [223:0] shift_in [$];
+      logic [223:0] held;
       setup(0, 64, 64, 64);
       traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
       go();
       core_cycles(300);
       quiet(3000, 1'b1);
 
-      note("scan shift, capture, shift");
+      note("loopback records held back by a stalled binner");
+      bin_mode = 1;
+      drain_mode = 1'b1;
+      for (int k = 0; k < 40; k++)
+        push_local_record(single_tile(die_id));
+      for (int n = 0; n < 2000 && (offer_valid || link_next < stream.size()); n++)
+        @(posedge core_clk);
+      ring_cycles(100);
+      drain_mode = 1'b0;
+      if (!bin_valid)
+        fail("bin_valid low with 40 loopback records waiting");
+
+      note("scan shift, pass-through flits one stage per scan_clk edge, binner ready");
       source_on = 1'b0;
       model_on = 1'b0;
       check_core = 1'b0;
       check_ring = 1'b0;
       ring_cycles(8);
+      held = scan_flit();
+      repeat (SHIFT_LEAD_EDGES)
+        shift_in.push_back(held);
+      repeat (SHIFT_SEQUENCE)
+        shift_in.push_back(scan_flit());
+      held = scan_flit();
+      repeat (3)
+        shift_in.push_back(held);
       @(negedge scan_clk);
       test_mode = 1'b1;
       scan_en = 1'b1;
-      repeat (12) begin
+      ring_manual = 1'b1;
+      ring_in_flit = shift_in[0];
+
+      // Present shift_in[n] to R1 at scan_clk edge n + 1, so edge n puts shift_in[n - 3] on ring_out
+      for (int n = 1; n <= shift_in.size(); n++) begin
         @(negedge scan_clk);
         scan_core_in = 8'(rand_run(256));
         scan_ring_in = 4'(rand_run(16));
+        if (n < shift_in.size())
+          ring_in_flit = shift_in[n];
+        if (n > SHIFT_LEAD_EDGES && !pass_match(ring_out_flit, shift_in[n - 3]))
+          fail($sformatf("ring_out after scan_clk edge %0d of shift is %h, expected %h", n, ring_out_flit[63:0],
+                         shift_in[n - 3][63:0]));
+        if (n == SHIFT_LEAD_EDGES) begin
+          start_watch();
+          watch_transfers = 0;
+          bin_mode = 0;
+        end
       end
+      note($sformatf("%0d binner transfers in %0d scan_clk edges", watch_transfers,
+                     shift_in.size() - SHIFT_LEAD_EDGES));
+      if (watch_transfers < 4)
+        fail($sformatf("only %0d binner transfers in %0d scan_clk edges of shift with records waiting", watch_transfers,
+                       shift_in.size() - SHIFT_LEAD_EDGES));
+
+      note("capture, two ring stages and at most two binner transfers per trigger");
       @(negedge scan_clk);
       scan_en = 1'b0;
       #20.0;
-      repeat (2) begin
+      watch_shift = 1'b0;
+      for (int t = 1; t <= 5; t++) begin
+        logic [223:0] next;
+        logic waiting;
+        realtime high;
+        realtime period;
+        high = 4.5 + 0.1 * rand_run(40);
+        period = 13.0 + 0.1 * rand_run(40);
+        next = scan_flit();
+        ring_in_flit = next;
+        #(1.0 + 0.001 * rand_run(1000));
+        waiting = bin_valid;
+        core_moves = 0;
+        ring_moves = 0;
+        capture_quiet_from = 1.0e9;
         scan_trigger = 1'b1;
-        #(8.3);
+        #(high);
         scan_trigger = 1'b0;
-        #(8.7);
+        #(PULSE_WINDOW - high);
+        capture_quiet_from = $realtime;
+        if (!pass_match(ring_out_flit, held))
+          fail($sformatf("ring_out after capture trigger %0d is %h, expected %h from the trigger before", t,
+                         ring_out_flit[63:0], held[63:0]));
+        #(period - PULSE_WINDOW);
+        if (ring_moves > 2 || core_moves > 2)
+          fail($sformatf("ring_out moved %0d times and the CORE outputs %0d times for capture trigger %0d", ring_moves,
+                         core_moves, t));
+        if (waiting && core_moves == 0)
+          fail($sformatf("no binner transfer for capture trigger %0d with bin_valid high", t));
+        held = next;
       end
+
+      note("scan shift");
+      capture_quiet_from = 1.0e9;
       @(negedge scan_clk);
       scan_en = 1'b1;
+      watch_shift = 1'b1;
       repeat (4) begin
         @(negedge scan_clk);
         scan_core_in = 8'(rand_run(256));
@@ -2421,10 +2844,16 @@ module pbx_tb;
       end
       @(negedge scan_clk);
       scan_en = 1'b0;
+      bin_mode = 1;
       scan_core_in = '0;
       scan_ring_in = '0;
       #3.0;
+      watch_core = 1'b0;
+      watch_ring = 1'b0;
+      watch_shift = 1'b0;
       test_mode = 1'b0;
+      ring_manual = 1'b0;
+      note($sformatf("%0d binner transfers in test mode", watch_transfers));
 
       // Give the clock controllers time to return to the PLL clocks
       note("functional mode, both resets");
@@ -2498,6 +2927,7 @@ module pbx_tb;
     #0.002;
     if (scan_clock_on) begin
       #0.2;
+      scan_origin = $realtime;
       forever begin
         scan_clk = 1'b1;
         #(SCAN_PERIOD / 2.0);
@@ -2512,6 +2942,8 @@ module pbx_tb;
     core_cycle++;
     if (check_core && core_sample_ok)
       bench::core_monitor();
+    if (watch_core)
+      bench::watch_core_edge();
     core_sample_ok = 1'b1;
     bench::core_drive();
   end
@@ -2521,6 +2953,8 @@ module pbx_tb;
     ring_cycle++;
     if (check_ring && ring_sample_ok)
       bench::ring_monitor();
+    if (watch_ring)
+      bench::watch_ring_edge();
     ring_sample_ok = 1'b1;
     bench::ring_model();
     bench::ring_drive();
