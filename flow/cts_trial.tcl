@@ -1,0 +1,164 @@
+# pbx trial clock tree
+source flow/common.tcl
+
+# The stage runs in three sessions, chosen by CTS_PASS: build, shift and func.
+# Once the tree is built a session cannot replace one mode's port delays with
+# another's, so each mode's repair gets its own session. Shift hold goes first,
+# so that the functional setup repair sees the buffers it adds.
+set pass build
+if {[info exists ::env(CTS_PASS)]} {
+  set pass $::env(CTS_PASS)
+}
+
+proc finish_pass {} {
+  detailed_placement
+  check_placement
+  connect_supplies
+  check_supplies
+  check_macros
+  write_stage cts_trial
+  report_design_area
+}
+
+if {$pass == "shift"} {
+  stage_note "cts_trial: shift hold repair"
+  load_stage cts_trial
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::clock_tree_built 1
+  read_mode shift
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  finish_pass
+  stage_note "cts_trial: shift pass done"
+  exit
+}
+
+if {$pass == "func"} {
+  stage_note "cts_trial: functional repair"
+  load_stage cts_trial
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::clock_tree_built 1
+  read_mode func
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  finish_pass
+  stage_note "cts_trial: functional pass done"
+  exit
+}
+
+stage_note "cts_trial: reading the placement"
+load_stage place
+read_mode func
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Find the tree roots at the controllers
+proc root_net {occ} {
+  set inst [[ord::get_db_block] findInst $occ.u_clock_or.u_cell]
+  if {$inst == "NULL"} {
+    error "no clock controller output in $occ"
+  }
+  return [[$inst findITerm Y] getNet]
+}
+set roots [list [root_net u_core_occ] [root_net u_ring_occ]]
+
+# Buffer the clock ports at the pins, so that the outside driver does not drive the wire to the controllers
+stage_note "cts_trial: clock port buffers"
+foreach port {core_clk ring_clk scan_clk} {
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net $port -buffer_cell $::env(CLOCK_PORT_BUFFER) -buffer_name ${port}_port_buffer \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + $::env(CORE_MARGIN_UM)}]]
+}
+detailed_placement
+
+# Take the macro clock pins off the trees, so that the builder balances the flops alone
+stage_note "cts_trial: lifting the macro clock pins"
+set lifted {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    lappend lifted [list $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins lifted: [llength $lifted]"
+
+# Build the trees from the controller outputs
+stage_note "cts_trial: clock_tree_synthesis"
+set_routing_layers -signal M2-$::env(TOP_ROUTING) -clock M5-$::env(TOP_ROUTING)
+# Name the roots plainly, because the builder does not find a net with brackets in its name
+set root_names {}
+foreach net $roots name {core_clock_root ring_clock_root} {
+  $net rename $name
+  lappend root_names $name
+}
+clock_tree_synthesis -clk_nets $root_names -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Hang each macro clock pin on the register tree: a new buffer beside the pin,
+# fed from the input of the nearest leaf buffer of the same tree
+stage_note "cts_trial: hanging the macro clock pins"
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] && ![string match *clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst getFirstOutput] getNet]
+  set feeds_flops 0
+  foreach iterm [$output getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] || [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+      set feeds_flops 1
+      break
+    }
+  }
+  if {$feeds_flops} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $x $y]
+  }
+}
+puts "leaf clock buffers: [llength $leaves]"
+
+# Map each lifted pin to its tree through the net it left
+set index 0
+set hung 0
+foreach entry $lifted {
+  lassign $entry iterm old_net
+  set tree [clock_root_of $old_net]
+  lassign [$iterm getAvgXY] found px py
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf inst x y
+    set feed [[[$inst findITerm A] getNet] getName]
+    if {[clock_root_of [$block findNet $feed]] != $tree} {
+      continue
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    error "no leaf buffer for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clock_macro_buffer_$index]
+  set net [odb::dbNet_create $block clock_macro_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  incr index
+  incr hung
+}
+puts "macro clock pins hung on the trees: $hung"
+finish_pass
+stage_note "cts_trial: build pass done"

@@ -1,0 +1,72 @@
+# Clock insertion delay and skew of the trial trees at SS, in one mode
+source flow/common.tcl
+
+set mode $::env(MODE)
+set ::env(CORNERS) ss
+load_stage cts_trial
+set ::clock_tree_built 1
+read_mode $mode
+estimate_parasitics -placement
+
+# Collect the sinks below each controller: register clock pins and macro clock pins
+proc tree_sinks {clock occ} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ${occ}.* [get_full_name $pin]] && ![string match fakeregfile_* [get_property $cell ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+
+  # Macro write clocks have no output arc, so the register search misses some: take every macro pin by its tree
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name {wclk rclk} {
+      if {[clock_root_of [[$inst findITerm $name] getNet]] == $occ} {
+        lappend sinks [get_pins "[$inst getName]/$name"]
+      }
+    }
+  }
+  return $sinks
+}
+
+set table [open $reports/cts_trial_${mode}.clock_tree.txt w]
+puts $table [format "%-9s %6s %6s %7s %7s %9s %9s %9s %7s %s" clock sinks macros gate_in occ_out earliest latest mean skew \
+  "latest sink"]
+set macro_total 0
+foreach {clock occ} {core_clk u_core_occ ring_clk u_ring_occ} {
+  set earliest ""
+  set latest ""
+  set latest_pin ""
+  set total 0.0
+  set macros 0
+  set sinks [tree_sinks $clock $occ]
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr macros
+    }
+    set total [expr {$total + $arrival}]
+    if {$earliest == "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    if {$latest == "" || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  incr macro_total $macros
+  set skew [expr {$latest - $earliest}]
+  set gate_in [get_property [get_pins $occ.u_pll_gate.u_cell/CLK] arrival_max_rise]
+  set occ_out [get_property [get_pins $occ.u_clock_or.u_cell/Y] arrival_max_rise]
+  puts $table [format "%-9s %6d %6d %7.1f %7.1f %9.1f %9.1f %9.1f %7.1f %s" $clock [llength $sinks] $macros $gate_in $occ_out \
+    $earliest $latest [expr {$total / [llength $sinks]}] $skew $latest_pin]
+}
+close $table
+if {$macro_total != 42} {
+  error "found $macro_total macro clock pins on the trees, not 42"
+}
+puts [exec cat $reports/cts_trial_${mode}.clock_tree.txt]
+report_clock_latency -clocks {core_clk ring_clk} > $reports/cts_trial_${mode}.clock_latency.txt

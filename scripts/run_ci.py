@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Continuous integration checks"""
+
+import subprocess
+import sys
+import time
+
+CHECKS = [
+    ("reference model", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/model"]),
+    ("unit tests", ["make", "unit"]),
+    ("sign-off function", ["make", "signoff-function"]),
+    ("flow to placement", ["make", "place"]),
+    ("sign-off early", ["make", "signoff-early"]),
+    ("floorplan check", ["make", "check-floorplan"]),
+]
+
+
+def main():
+    passed = 0
+    failed = 0
+    for name, command in CHECKS:
+        print(f"== {name}: {' '.join(command)}", flush=True)
+        start = time.time()
+        result = subprocess.run(command)
+        seconds = time.time() - start
+        if result.returncode == 0:
+            passed += 1
+            print(f"== {name}: pass ({seconds:.0f} s)", flush=True)
+        else:
+            failed += 1
+            print(f"== {name}: FAIL, exit {result.returncode} ({seconds:.0f} s)", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
