@@ -122,3 +122,33 @@ check-floorplan-fault:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Checks
+SIGNOFF_CONFIG := signoff/pbx.toml
+UNIT_TESTS     := fifo prefetch reset ingest merge ring
+
+.PHONY: unit occ model bench signoff-function signoff-early ci
+
+unit: occ
+	for test in $(UNIT_TESTS); do \
+	  echo "unit $$test"; \
+	  bash tests/unit/$$test/run.sh $(BUILD_DIR)/unit/$$test || exit 1; \
+	done
+
+occ:
+	bash tests/occ/run.sh $(BUILD_DIR)/occ
+
+model:
+	bash scripts/run_models.sh $(BUILD_DIR)/model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(BUILD_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out build/signoff/early
+
+ci:
+	python3 scripts/run_ci.py
