@@ -1,0 +1,59 @@
+Runs
+====
+
+All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the register files, and the uncertainties of the specification. Slack is in ps, area in um2. Overflow is from global routing of the placed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / ring
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - First synthesis, ``MAP_ENTRIES`` 256
+     - 6fd9fcf RTL
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 5,937
+   * - First synthesis, ``MAP_ENTRIES`` 512
+     - 6fd9fcf RTL
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 6,331
+   * - Trial placement, ``MAP_ENTRIES`` 512
+     - e05faa6
+     - detailed placement
+     - +9.3 / +56.7
+     - 0
+     - -12.8 (before hold repair)
+     - 0
+     - not run
+     - 6,343 before scan and repair
+   * - Trial clock tree
+     - e05faa6
+     - clock tree, repair
+     - +10.1 / +33.5
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 7,941
+
+Records:
+
+- ``first_synthesis.rst``: the cell count and the choice of ``MAP_ENTRIES``.
+- ``trial_placement.rst``: placement and the trial clock tree, with the layout picture ``cts_trial.png``.
+- ``bench_and_mutants.rst``: the bench on the RTL, the mutation runs and the bench fix that they called for.
