@@ -16,12 +16,12 @@ This table lists each finding from the plan reviews with its severity, the chang
      - A two-entry prefetch whose reads are issued from registered state gets a new entry only every other cycle after a pop, so one source drains at 667 records per 1,000 cycles.
      - high
      - Every macro read goes through a three-entry prefetch whose reads are issued from registered counts alone, and the merge keeps its pairwise older-than results in registers.
-     - Bench runs (to be named), all-local and one-remote at 1,000 per 1,000 cycles. ``model/pbx_merge.m``, n oldest records leave in n cycles. Trial placement run, timing of the merge head registers.
+     - Bench runs ``rates`` and ``workload``, all-local and one-remote at 1,000 per 1,000 cycles. ``model/pbx_merge.m``, n oldest records leave in n cycles. Trial placement run, timing of the merge head registers.
    * - R2
      - Watermark flits take ring slots that records need. With one remote owner the input falls to about 640 records per 1,000 core cycles, and with local traffic on four dies watermarks fill 0.84 of every link.
      - high
      - A new watermark is written only once the tag has moved 32 past the last one (markers and the idle refresh excepted). A watermark bucket is served only in a slot that no record can use, or after its watermark has waited 64 ring cycles at the head.
-     - Bench run (to be named), one remote owner, counting record and watermark flits. ``tests/model/test_r2_watermark_share.py``.
+     - Bench run ``rates``, one remote owner, counting record and watermark flits. ``tests/model/test_r2_watermark_share.py``.
    * - R3
      - A die that fills every slot starves the die downstream of it. A to C ran at 64 flits per 92 ring cycles.
      - medium
@@ -31,32 +31,32 @@ This table lists each finding from the plan reviews with its severity, the chang
      - ``prim_ready`` is still high at the first edge after a reset is asserted, so a record can complete into logic that is being reset.
      - medium
      - ``prim_ready`` comes from a register, both edges of both resets are synchronized, and the CORE logic is reset one cycle after ``prim_ready`` falls.
-     - Bench run (to be named), resets at several phases. ``tests/model/test_s4_ready_before_reset.py``.
+     - Bench runs ``core_reset`` and ``ring_reset``, resets at several phases. ``tests/model/test_s4_ready_before_reset.py``.
    * - R5
      - A ring reset at one die alone loses the credits in flight.
      - high
      - The ring reset is asserted at all four dies together, every queue is empty after it, and credits start again from a credit configuration flit.
-     - Bench run (to be named), ring reset with the binner stalled. ``model/pbx_messages.m``, reset rule.
+     - Bench runs ``ring_reset`` and ``stall``, ring reset with the binner stalled. ``model/pbx_messages.m``, reset rule.
    * - R6
      - The merge can never pass a source that has no primitives.
      - high
      - Every link carries the whole tag sequence as records or markers, at most 64 tags apart.
-     - Bench run (to be named), markers only. ``model/pbx_messages.m``, idle-source rule.
+     - Bench run ``markers``, markers only. ``model/pbx_messages.m``, idle-source rule.
    * - R7
      - A reset throws away the marker that an idle source relies on.
      - high
      - The last tag is written again every 256 core cycles without a transfer, and the source sends a marker first after a CORE reset.
-     - Bench run (to be named), a marker, a reset 3 cycles later and a record in the first cycle after the reset. ``tests/model/test_s1_stalled_link.py``.
+     - Bench run ``markers``, a marker, a reset 3 cycles later and a record in the first cycle after the reset. ``tests/model/test_s1_stalled_link.py``.
    * - R8
      - Dies apply a map update at different points in draw order.
      - medium
      - Map configuration is sent only while every link is idle and every store is empty.
-     - ``tests/model/test_r8_map_change.py``. Bench run (to be named), map changed between quiet phases.
+     - ``tests/model/test_r8_map_change.py``. Bench run ``map``, map changed between quiet phases.
    * - R9
      - Map configuration entries earn credits that no sender spent, so a queue can overflow.
      - medium
      - Configuration entries earn no credit.
-     - Bench run (to be named), credit configuration, map configuration, then full rate with ``bin_ready`` low.
+     - Bench run ``stall``, credit configuration, map configuration, then full rate with ``bin_ready`` low.
    * - R10
      - The clock controller and the trunk leave the tree too little of the 350 ps insertion budget.
      - medium
@@ -91,7 +91,7 @@ This table lists each finding from the plan reviews with its severity, the chang
      - A record completes on the primitive link in the same cycle that the CORE logic is reset.
      - medium
      - None needed. ``prim_ready`` is a register and is low in the cycle before the first reset edge of the CORE logic.
-     - ``tests/model/test_s4_ready_before_reset.py``. Bench run (to be named), resets at several phases.
+     - ``tests/model/test_s4_ready_before_reset.py``. Bench runs ``core_reset`` and ``ring_reset``, resets at several phases.
    * - S5
      - A die overwrites a credit field meant for another die, or uses so many fields that another die cannot return its credits.
      - high
