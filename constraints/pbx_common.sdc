@@ -10,21 +10,21 @@ set mode $::pbx_mode
 # Mode pins
 switch $mode {
   func {
-    # Functional mode
+    # Test mode pin is low in functional operation
     set_case_analysis 0 [get_ports test_mode]
-    # Functional mode
+    # Scan enable is low in functional operation
     set_case_analysis 0 [get_ports scan_en]
   }
   capture {
-    # Capture mode
+    # Test mode pin is high during capture
     set_case_analysis 1 [get_ports test_mode]
-    # Capture mode
+    # Scan enable is low during capture
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Shift mode
+    # Test mode pin is high while shifting
     set_case_analysis 1 [get_ports test_mode]
-    # Shift mode
+    # Scan enable is high while shifting
     set_case_analysis 1 [get_ports scan_en]
   }
 }

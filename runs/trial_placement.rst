@@ -52,3 +52,8 @@ Not run
 -------
 
 Routing, extraction, the whole sign-off run and the ir check were not run on this database. The trial's figures rest on the register files' typical-only Liberty with a 10% derate, so their macro paths are estimates.
+
+Early sign-off
+--------------
+
+The first CI run of ``signoff run --early`` on the placed database failed ``sdc`` and ``exceptions``: the mode pins' case analysis had comments under three words, and ``scan_clk`` in func and capture, the fast clocks in shift and the scan ports outside shift had no stated limit. The comments now give the reason, and ``signoff/pbx.toml`` states those clocks at their own period and uncertainty and holds the scan ports to 350 ps outside shift. The rerun on the same database passed lock, placement, exceptions, constrained and sdc (31 of 31 items).

@@ -34,3 +34,30 @@ hold = { scan_en = 0 }
 ports = ["scan_core_in*", "scan_core_out*", "scan_ring_in*", "scan_ring_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties the scan outputs low"
+
+# Clocks that the controllers' flops see outside their own modes, at the
+# same period and uncertainty as in the mode that uses them
+[[timing.clock]]
+name = ["scan_clk*"]
+modes = ["func", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.200]
+
+[[timing.clock]]
+name = ["core_clk*"]
+modes = ["shift"]
+period_ns = 0.888888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["ring_clk*"]
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Scan ports outside shift, held to the primitive link's budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
