@@ -139,7 +139,7 @@ occ:
 	bash tests/occ/run.sh $(BUILD_DIR)/occ
 
 model:
-	bash scripts/run_models.sh $(BUILD_DIR)/model
+	MODEL_BUILD=$(BUILD_DIR)/model bash model/run_models.sh
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

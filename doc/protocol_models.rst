@@ -44,11 +44,11 @@ The messages model is checked with rumur's ``stuck`` deadlock rule and the merge
    * - ``pbx_merge.m``
      - 484,641
      - 15,507,304
-     - 105 s to 181 s
+     - 150 s to 181 s
    * - ``pbx_messages.m``
      - 5,502,968
      - 18,232,615
-     - 133 s to 162 s
+     - 123 s to 162 s
 
 Message model
 -------------
@@ -77,7 +77,7 @@ Sizes
      - 2, or 1 in the reset scenarios
    * - Queue depth and configured credits
      - 64
-     - 2, or 6 in the saturated ring
+     - 2, or 6 credits in the saturated ring, where entries are consumed on arrival
    * - Watermark gap of the bucket writer
      - 32 tags
      - 2 tags

@@ -94,6 +94,7 @@ var
   core_resets: 0 .. 1;
   ring_resets: 0 .. 1;
   stalls: 0 .. 1;
+  finished: boolean;
 
 -- workload
 -- Die 0 sends records 1 (for dies 1 and 2) and 2 (for dies 0 and 2) and a
@@ -289,6 +290,7 @@ begin
   core_resets := 0;
   ring_resets := 0;
   stalls := 0;
+  finished := false;
   for d: die_t do
     clear_flit(slot[d]);
     slot[d].credit_valid := false;
@@ -434,6 +436,7 @@ ruleset d: die_t do
     config_due[d] & slot[upstream(d)].kind = FLIT_IDLE
   ==>
   begin
+    finished := false;
     slot[upstream(d)].kind := FLIT_CONFIG;
     slot[upstream(d)].dest := d;
     config_due[d] := false;
@@ -443,6 +446,7 @@ ruleset d: die_t do
     map_due[d] & slot[upstream(d)].kind = FLIT_IDLE
   ==>
   begin
+    finished := false;
     slot[upstream(d)].kind := FLIT_ENTRY;
     slot[upstream(d)].dest := d;
     slot[upstream(d)].source := upstream(d);
@@ -465,6 +469,7 @@ ruleset d: die_t do
     is_record: boolean;
     written: boolean;
   begin
+    finished := false;
     is_record := false;
     if marker_first[d] then
       cover "marker first after a CORE reset" true;
@@ -503,6 +508,7 @@ ruleset d: die_t do
     & (exists b: die_t do refresh_due[d][b] & bucket[d][b].count = 0 end)
   ==>
   begin
+    finished := false;
     cover "idle refresh" true;
     for b: die_t do
       if refresh_due[d][b] & bucket[d][b].count = 0 then
@@ -520,6 +526,7 @@ ruleset d: die_t do
     stalls > 0 & d = 0 & !stalled[d] & !marker_first[d] & !in_reset[d]
   ==>
   begin
+    finished := false;
     stalled[d] := true;
     stalls := 0;
   end;
@@ -528,6 +535,7 @@ ruleset d: die_t do
     core_resets > 0 & !stalled[d] & (forall x: die_t do map_written[x] end)
   ==>
   begin
+    finished := false;
     core_resets := 0;
     in_reset[d] := true;
     for x: die_t do
@@ -548,6 +556,7 @@ ruleset d: die_t do
     in_reset[d]
   ==>
   begin
+    finished := false;
     in_reset[d] := false;
     arm_refresh(d, false);
     merge_all();
@@ -559,6 +568,7 @@ rule "ring reset"
   ring_resets > 0
 ==>
 begin
+  finished := false;
   ring_resets := 0;
   for d: die_t do
     if slot[d].kind = FLIT_ENTRY & slot[d].entry.kind = ENTRY_RECORD then
@@ -654,6 +664,7 @@ var
   x: die_t;
   found: boolean;
 begin
+  finished := false;
   for d: die_t do
     incoming[d] := slot[upstream(d)];
   end;
@@ -873,8 +884,9 @@ function done(): boolean;
 var
   covered: tag_t;
 begin
+  -- keep the saturated ring, which never runs out of work, out of it
   if scenario = TRAFFIC then
-    return true;
+    return false;
   end;
   covered := TAGS;
   for d: die_t do
@@ -900,12 +912,14 @@ begin
   return true;
 end;
 
--- A finished run stays in place, so the deadlock check flags only states
--- that stop short of the work.
+-- Keep a finished run changing, so the deadlock check flags only states
+-- that stop short of the work. Every other rule clears the flag, which keeps
+-- the flag from doubling the state space.
 rule "work done"
   done()
 ==>
 begin
+  finished := !finished;
 end;
 
 -- checks
