@@ -32,7 +32,7 @@ For each file the runner generates the verifier with rumur, compiles it with ``c
      - 300
      - Limit in seconds for each verifier run
 
-The messages model is checked with rumur's ``stuck`` deadlock rule and the merge model with ``stuttering``. The runner picks the rule from the file name.
+Both models are checked with rumur's default deadlock rule, which flags a state whose every step leads back to itself. A finished run toggles a flag, so only a state that stops short of the work is flagged.
 
 .. list-table:: Results on the development machine (4 threads, other jobs running)
    :header-rows: 1
@@ -44,11 +44,11 @@ The messages model is checked with rumur's ``stuck`` deadlock rule and the merge
    * - ``pbx_merge.m``
      - 484,641
      - 15,507,304
-     - 150 s to 181 s
+     - 148 s to 181 s
    * - ``pbx_messages.m``
-     - 5,502,968
-     - 18,232,615
-     - 123 s to 162 s
+     - 5,511,863
+     - 17,617,336
+     - 160 s to 180 s
 
 Message model
 -------------
@@ -99,7 +99,7 @@ The workload has three records. Die 0 sends record 1 (owned by dies 1 and 2), re
 Scenarios
 ~~~~~~~~~
 
-The model has four start states, and the run explores all four.
+The model has four start states, and the run explores all four. The state counts below leave out the few copies of finished states that the deadlock flag adds.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ Properties
    * - Credits never exceed queue space
      - For every sender and receiver, counter plus flits in flight plus queued entries plus owed credits plus credit fields equals the configured value, or 0 before configuration (invariant), and no entry flit finds its queue full (assertion)
    * - Deadlock freedom
-     - Every state from which no step is possible has delivered every record covered by all links, or lost it to a reset, and has every credit home (rumur ``stuck`` deadlock check with a self-loop on finished states)
+     - Every state from which no step changes anything has delivered every record covered by all links, or lost it to a reset, and has every credit home (rumur deadlock check)
    * - Unexpected messages
      - An entry flit from the die itself, a credit for the die's own number, a second credit configuration, a map entry from the loopback or a credit above the configured value is an assertion failure
    * - Bounded injection wait
@@ -200,7 +200,7 @@ Source 0 holds the four oldest records. The model has two start states, one with
    * - No loss or duplication
      - Records taken from the heads equal records delivered plus records in the output buffer (invariant)
    * - No deadlock
-     - Every state that stops changing has delivered all ten records (rumur ``stuttering`` deadlock check with a changing finished state)
+     - Every state that stops changing has delivered all ten records (rumur deadlock check)
    * - Burst
      - When source 0 holds its four records, every other source already shows a later record or watermark and ``bin_ready`` stays high, the four records leave in four consecutive cycles (assertion)
    * - Reachability
