@@ -7,6 +7,7 @@ include flow/config.mk
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
 PYTHON     ?= python3
+PYTHON_EXE ?= python3
 ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script
 
 RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,6 +29,15 @@ define report_modes
 	done
 endef
 
+# Report the clock trees in the modes that run the fast clocks
+define report_clock_trees
+	for mode in func capture; do \
+	  STAGE=$(1) MODE=$$mode $(OPENROAD) -exit -no_init scripts/report_clock_tree.tcl > $(LOGS)/$(1)_clock_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_clock_$$mode.log; exit 1; }; \
+	  cat $(REPORTS)/$(1)_$$mode.clock_tree.txt; \
+	done
+endef
+
 LOGS    := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 TIME    := /usr/bin/time -f '%e s %M kB' -o
@@ -39,16 +49,23 @@ export SYNTH_PERIOD_PS FLOP_VT ABC_VT_FLAVORS DONT_USE_CELLS SLVT_SHARE_MAX ABC_
 export CORE_UTIL UTIL_BAND ASPECT_RATIO GROWTH_PCT CORE_MARGIN_UM MACRO_HALO_UM PIN_CHANNEL_UM PAIR_GAP_UM
 export INGEST_BAND_PCT MERGE_BAND_PCT RING_BAND_MIN_UM RING_PIN_PITCH_UM OCC_OFFSET_UM TAP_DISTANCE_UM TOP_ROUTING PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS
 export CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_PORT_BUFFER CTS_WIRE_LAYER CORE_CHAINS RING_CHAINS
+export GRT_ADJUSTMENT FILL_CELLS FINAL_FROM
 
-.PHONY: all synth floorplan scan place cts_trial report-place report-cts_trial check-floorplan check-floorplan-fault clean-flow
+.PHONY: all synth floorplan scan place cts grt route eco final gds check-floorplan check-floorplan-fault clean-flow
+.PHONY: report-place report-cts report-grt report-route report-eco report-final
 
-all: cts_trial check-floorplan check-floorplan-fault
+all: gds check-floorplan check-floorplan-fault
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
 place: $(BUILD_DIR)/place.odb
-cts_trial: $(BUILD_DIR)/cts_trial.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/lib/.done:
 	mkdir -p $(BUILD_DIR)/lib/ss $(BUILD_DIR)/lib/ff $(LOGS) $(REPORTS)
@@ -90,21 +107,55 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/scan.odb flow/place.tcl flow/report.tcl flo
 	$(call report_modes,place)
 	$(PYTHON) scripts/plot_layout.py --def $(BUILD_DIR)/place.def $(LEFS) --out $(REPORTS)/place.png
 
-$(BUILD_DIR)/cts_trial.odb: $(BUILD_DIR)/place.odb flow/cts_trial.tcl flow/report.tcl flow/common.tcl $(SDC_FILES) \
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/report.tcl flow/common.tcl $(SDC_FILES) \
     scripts/report_clock_tree.tcl
 	for pass in build shift func; do \
-	  CTS_PASS=$$pass $(TIME) $(LOGS)/cts_trial_$$pass.time $(OPENROAD) -exit -no_init flow/cts_trial.tcl 2>&1 \
-	    | tee $(LOGS)/cts_trial_$$pass.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  CTS_PASS=$$pass $(TIME) $(LOGS)/cts_$$pass.time $(OPENROAD) -exit -no_init flow/cts.tcl 2>&1 \
+	    | tee $(LOGS)/cts_$$pass.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
-	$(call report_modes,cts_trial)
-	for mode in func capture; do \
-	  MODE=$$mode $(OPENROAD) -exit -no_init scripts/report_clock_tree.tcl > $(LOGS)/cts_trial_clock_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/cts_trial_clock_$$mode.log; exit 1; }; \
-	  cat $(REPORTS)/cts_trial_$$mode.clock_tree.txt; \
-	done
-	$(PYTHON) scripts/plot_layout.py --def $(BUILD_DIR)/cts_trial.def $(LEFS) --out $(REPORTS)/cts_trial.png
+	$(call report_modes,cts)
+	$(call report_clock_trees,cts)
+	$(PYTHON) scripts/plot_layout.py --def $(BUILD_DIR)/cts.def $(LEFS) --out $(REPORTS)/cts.png
 
-report-place report-cts_trial: report-%:
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb flow/grt.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
+	$(TIME) $(LOGS)/grt.time $(OPENROAD) -exit -no_init flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log; test $${PIPESTATUS[0]} -eq 0
+	$(call report_modes,grt)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb flow/route.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
+	$(TIME) $(LOGS)/route.time $(OPENROAD) -exit -no_init flow/route.tcl 2>&1 | tee $(LOGS)/route.log; test $${PIPESTATUS[0]} -eq 0
+	$(call report_modes,route)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
+	for pass in shift func; do \
+	  ECO_PASS=$$pass $(TIME) $(LOGS)/eco_$$pass.time $(OPENROAD) -exit -no_init flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/eco_$$pass.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	$(call report_modes,eco)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
+	$(TIME) $(LOGS)/final.time $(OPENROAD) -exit -no_init flow/final.tcl 2>&1 | tee $(LOGS)/final.log; test $${PIPESTATUS[0]} -eq 0
+	$(call report_modes,final)
+	$(call report_clock_trees,final)
+	$(PYTHON) scripts/plot_layout.py --def $(BUILD_DIR)/final.def $(LEFS) --out $(REPORTS)/final.png
+
+# Stream the GDS with the kit's layer map. The register files have no layout and stay empty cells.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/klayout
+	cp $(TECH_LEF) $(BUILD_DIR)/klayout/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout/pbx.lyt --reference-dir $(abspath $(BUILD_DIR)) \
+	  --lef-files $(abspath $(BUILD_DIR))/klayout/tech.lef $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIME) $(LOGS)/gds.time klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(abspath $(BUILD_DIR))/final.def \
+	  -rd in_files="$(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd config_file="" -rd layer_map="" \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD_DIR))/klayout/pbx.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	if grep -E '^\[ERROR\]|Traceback' $(LOGS)/gds.log; then exit 1; fi
+	grep -c 'WARNING.*ignored' $(LOGS)/gds.log || true
+
+report-place report-cts report-grt report-route report-eco report-final: report-%:
 	$(call report_modes,$*)
 
 check-floorplan: $(BUILD_DIR)/place.odb
@@ -119,6 +170,104 @@ check-floorplan-fault:
 	  cat $(LOGS)/check_floorplan_fault.log; echo "check_floorplan passed a deliberate fault"; exit 1; \
 	fi
 	grep "FAIL  macros face each other" $(LOGS)/check_floorplan_fault.log
+
+# Layout checks, on the routed database unless given another
+ODB        ?= $(BUILD_DIR)/final.odb
+DEF        ?= $(BUILD_DIR)/final.def
+CHAINS     ?= $(BUILD_DIR)/scan_chains.txt
+SPEF       ?=
+CHECKS_DIR ?= build/checks
+CHECK_LEFS := --lef $(TECH_LEF) $(LEFS)
+
+.PHONY: check-layout-all check-chains check-clock-tree check-routed-layout check-slvt check-power-sources power-sources
+.PHONY: check-layout-faults check-chains-fault check-clock-tree-fault check-routed-layout-fault check-slvt-fault \
+  check-power-sources-fault
+
+check-layout-all: check-chains check-clock-tree check-routed-layout check-slvt check-power-sources
+check-layout-faults: check-chains-fault check-clock-tree-fault check-routed-layout-fault check-slvt-fault \
+  check-power-sources-fault
+
+# Run a check on a deliberate fault, and pass only if it fails on that fault
+define expect_fault
+	mkdir -p $(CHECKS_DIR)
+	if $(3) > $(CHECKS_DIR)/$(1).log 2>&1; then \
+	  cat $(CHECKS_DIR)/$(1).log; echo "$(1): the check passed a deliberate fault"; exit 1; \
+	fi
+	cat $(CHECKS_DIR)/$(1).log
+	grep -q "$(2)" $(CHECKS_DIR)/$(1).log || { echo "$(1): the check failed, but not on the fault"; exit 1; }
+	echo "$(1): the check failed on its fault"
+endef
+
+check-chains:
+	$(PYTHON) scripts/check_scan_chains.py --def $(DEF) --chains $(CHAINS) $(CHECK_LEFS) \
+	  --core-chains $(CORE_CHAINS) --ring-chains $(RING_CHAINS)
+
+check-chains-fault:
+	$(call expect_fault,chains_fault,FAIL  every flop on a chain of its clock's domain,\
+	  $(PYTHON) scripts/check_scan_chains.py --def tests/cases/chains_mixed_domain.def \
+	  --chains tests/cases/chains_mixed_domain.txt $(CHECK_LEFS) --core-chains 1 --ring-chains 1)
+
+# Clock budgets at SS
+INSERTION_MAX_PS ?= 350
+SKEW_MAX_PS      ?= 80
+MACRO_CLOCK_PINS ?= 42
+
+check-clock-tree:
+	mkdir -p $(CHECKS_DIR)
+	for mode in func capture; do \
+	  rm -f $(CHECKS_DIR)/clock_tree_$$mode.txt; \
+	  ODB=$(ODB) SPEF=$(SPEF) MODE=$$mode THREADS=2 REPORT=$(CHECKS_DIR)/clock_tree_$$mode.txt \
+	    $(OPENROAD) -exit -no_init scripts/measure_clock_tree.tcl 2>&1 | tee $(CHECKS_DIR)/clock_tree_$$mode.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	$(PYTHON) scripts/check_clock_tree.py $(CHECKS_DIR)/clock_tree_func.txt $(CHECKS_DIR)/clock_tree_capture.txt \
+	  --insertion-max $(INSERTION_MAX_PS) --skew-max $(SKEW_MAX_PS) --macro-pins $(MACRO_CLOCK_PINS)
+
+check-clock-tree-fault:
+	$(call expect_fault,clock_tree_fault,FAIL  func core_clk,\
+	  $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_late_sink.txt --modes func \
+	  --insertion-max $(INSERTION_MAX_PS) --skew-max $(SKEW_MAX_PS) --macro-pins $(MACRO_CLOCK_PINS))
+
+ASPECT_TOLERANCE_PCT ?= 1
+
+check-routed-layout:
+	$(PYTHON) scripts/check_routed_layout.py --def $(DEF) $(CHECK_LEFS) --util-target $(CORE_UTIL) \
+	  --util-band $(UTIL_BAND) --aspect-ratio $(ASPECT_RATIO) --aspect-tolerance $(ASPECT_TOLERANCE_PCT) \
+	  --limits signoff/pbx.limits.toml
+
+check-routed-layout-fault:
+	$(call expect_fault,routed_layout_fault,FAIL  no signal wire or pin above M7: wires on M8,\
+	  $(PYTHON) scripts/check_routed_layout.py --def tests/cases/layout_wire_on_m8.def $(CHECK_LEFS) \
+	  --util-target $(CORE_UTIL) --util-band $(UTIL_BAND) --aspect-ratio $(ASPECT_RATIO) \
+	  --limits signoff/pbx.limits.toml)
+	grep -q "FAIL  no signal wire on M1" $(CHECKS_DIR)/routed_layout_fault.log
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt_share.py --def $(DEF) $(CHECK_LEFS) --max $(SLVT_SHARE_MAX)
+
+check-slvt-fault:
+	$(call expect_fault,slvt_fault,FAIL  SLVT 2 of 4 standard cells,\
+	  $(PYTHON) scripts/check_slvt_share.py --def tests/cases/slvt_heavy.def $(CHECK_LEFS) --max $(SLVT_SHARE_MAX))
+
+# Bump plan of each rail
+BUMP_PITCH_UM  ?= 40
+BUMP_OFFSET_UM ?= 20
+FEED_LAYER     ?= M9
+POWER_SOURCES  := signoff/pbx.power.toml
+
+# Write the feed points again whenever the outline or the power grid changes
+power-sources:
+	$(PYTHON) scripts/power_sources.py --def $(DEF) --layer $(FEED_LAYER) --pitch $(BUMP_PITCH_UM) \
+	  --offset $(BUMP_OFFSET_UM) --out $(POWER_SOURCES)
+
+check-power-sources:
+	$(PYTHON) scripts/power_sources.py --def $(DEF) --layer $(FEED_LAYER) --pitch $(BUMP_PITCH_UM) \
+	  --offset $(BUMP_OFFSET_UM) --check $(POWER_SOURCES)
+
+check-power-sources-fault:
+	$(call expect_fault,power_sources_fault,FAIL  VDD: 2 feed points,\
+	  $(PYTHON) scripts/power_sources.py --def tests/cases/power_grid_straps.def --layer $(FEED_LAYER) \
+	  --pitch $(BUMP_PITCH_UM) --offset $(BUMP_OFFSET_UM) --check tests/cases/power_sources_off_strap.toml)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

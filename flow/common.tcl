@@ -58,6 +58,38 @@ proc load_stage {name} {
   set_parasitics
 }
 
+# Take a stage's parasitics: placement estimate, global routes, or the routed extraction
+proc stage_parasitics {stage} {
+  global out
+  switch $stage {
+    floorplan - scan - place - cts {
+      estimate_parasitics -placement
+    }
+    grt {
+      if {![grt::have_routes]} {
+        error "grt.odb holds no global routes"
+      }
+      estimate_parasitics -global_routing
+    }
+    default {
+      set spef $out/$stage.spef
+      if {![file exists $spef]} {
+        error "no extracted parasitics for $stage: $spef"
+      }
+      foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+      }
+    }
+  }
+}
+
+# Extract the routed parasitics once. The rules have a single model, used at both corners.
+proc extract_stage {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+}
+
 # Read one mode's constraints
 proc read_mode {mode} {
   global design

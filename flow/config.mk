@@ -24,7 +24,7 @@ SLVT_SHARE_MAX  ?= 25
 CORE_UTIL       ?= 54
 UTIL_BAND       ?= 46 56
 ASPECT_RATIO    ?= 1.6
-GROWTH_PCT      ?= 30
+GROWTH_PCT      ?= 17
 CORE_MARGIN_UM  ?= 2.16
 MACRO_HALO_UM   ?= 1.08
 PIN_CHANNEL_UM  ?= 5.4
@@ -51,3 +51,10 @@ CTS_WIRE_LAYER  ?= M5
 # Scan
 CORE_CHAINS     ?= 8
 RING_CHAINS     ?= 4
+
+# Routing
+GRT_ADJUSTMENT  ?= 0.25
+FILL_CELLS      ?= $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+FINAL_FROM      ?= eco
+GDS_ALLOW_EMPTY ?= fakeregfile.*

@@ -6,11 +6,11 @@ set mode $::env(MODE)
 set prefix $reports/${stage}_$mode
 stage_note "report: $stage in $mode mode"
 load_stage $stage
-if {$stage == "cts_trial"} {
+if {[lsearch {floorplan scan place} $stage] < 0} {
   set ::clock_tree_built 1
 }
 read_mode $mode
-estimate_parasitics -placement
+stage_parasitics $stage
 
 # Fail on unconstrained endpoints and other setup faults
 check_setup -verbose > $prefix.check_setup.txt

@@ -3,10 +3,14 @@ source flow/common.tcl
 
 set mode $::env(MODE)
 set ::env(CORNERS) ss
-load_stage cts_trial
+set stage cts
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+load_stage $stage
 set ::clock_tree_built 1
 read_mode $mode
-estimate_parasitics -placement
+stage_parasitics $stage
 
 # Collect the sinks below each controller: register clock pins and macro clock pins
 proc tree_sinks {clock occ} {
@@ -32,7 +36,7 @@ proc tree_sinks {clock occ} {
   return $sinks
 }
 
-set table [open $reports/cts_trial_${mode}.clock_tree.txt w]
+set table [open $reports/${stage}_${mode}.clock_tree.txt w]
 puts $table [format "%-9s %6s %6s %7s %7s %9s %9s %9s %7s %s" clock sinks macros gate_in occ_out earliest latest mean skew \
   "latest sink"]
 set macro_total 0
@@ -68,5 +72,5 @@ close $table
 if {$macro_total != 42} {
   error "found $macro_total macro clock pins on the trees, not 42"
 }
-puts [exec cat $reports/cts_trial_${mode}.clock_tree.txt]
-report_clock_latency -clocks {core_clk ring_clk} > $reports/cts_trial_${mode}.clock_latency.txt
+puts [exec cat $reports/${stage}_${mode}.clock_tree.txt]
+report_clock_latency -clocks {core_clk ring_clk} > $reports/${stage}_${mode}.clock_latency.txt

@@ -2,9 +2,9 @@ include = "signoff/pbx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/pbx/1_synth.v"
-odb = "build/pbx/6_final.odb"
-gds = "build/pbx/6_final.gds"
+synth = "build/pbx/synth.v"
+odb = "build/pbx/final.odb"
+gds = "build/pbx/final.gds"
 
 # Modes
 [[mode]]

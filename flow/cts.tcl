@@ -1,4 +1,4 @@
-# pbx trial clock tree
+# pbx clock tree
 source flow/common.tcl
 
 # The stage runs in three sessions, chosen by CTS_PASS: build, shift and func.
@@ -16,26 +16,26 @@ proc finish_pass {} {
   connect_supplies
   check_supplies
   check_macros
-  write_stage cts_trial
+  write_stage cts
   report_design_area
 }
 
 if {$pass == "shift"} {
-  stage_note "cts_trial: shift hold repair"
-  load_stage cts_trial
+  stage_note "cts: shift hold repair"
+  load_stage cts
   set_dont_use $::env(DONT_USE_CELLS)
   set ::clock_tree_built 1
   read_mode shift
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
   finish_pass
-  stage_note "cts_trial: shift pass done"
+  stage_note "cts: shift pass done"
   exit
 }
 
 if {$pass == "func"} {
-  stage_note "cts_trial: functional repair"
-  load_stage cts_trial
+  stage_note "cts: functional repair"
+  load_stage cts
   set_dont_use $::env(DONT_USE_CELLS)
   set ::clock_tree_built 1
   read_mode func
@@ -43,11 +43,11 @@ if {$pass == "func"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
   finish_pass
-  stage_note "cts_trial: functional pass done"
+  stage_note "cts: functional pass done"
   exit
 }
 
-stage_note "cts_trial: reading the placement"
+stage_note "cts: reading the placement"
 load_stage place
 read_mode func
 set_dont_use $::env(DONT_USE_CELLS)
@@ -64,7 +64,7 @@ proc root_net {occ} {
 set roots [list [root_net u_core_occ] [root_net u_ring_occ]]
 
 # Buffer the clock ports at the pins, so that the outside driver does not drive the wire to the controllers
-stage_note "cts_trial: clock port buffers"
+stage_note "cts: clock port buffers"
 foreach port {core_clk ring_clk scan_clk} {
   set bterm [$block findBTerm $port]
   lassign [$bterm getFirstPinLocation] found x y
@@ -74,7 +74,7 @@ foreach port {core_clk ring_clk scan_clk} {
 detailed_placement
 
 # Take the macro clock pins off the trees, so that the builder balances the flops alone
-stage_note "cts_trial: lifting the macro clock pins"
+stage_note "cts: lifting the macro clock pins"
 set lifted {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
 puts "macro clock pins lifted: [llength $lifted]"
 
 # Build the trees from the controller outputs
-stage_note "cts_trial: clock_tree_synthesis"
+stage_note "cts: clock_tree_synthesis"
 set_routing_layers -signal M2-$::env(TOP_ROUTING) -clock M5-$::env(TOP_ROUTING)
 # Name the roots plainly, because the builder does not find a net with brackets in its name
 set root_names {}
@@ -103,7 +103,7 @@ clock_tree_synthesis -clk_nets $root_names -root_buf $::env(CTS_ROOT_BUFFER) -bu
 
 # Hang each macro clock pin on the register tree: a new buffer beside the pin,
 # fed from the input of the nearest leaf buffer of the same tree
-stage_note "cts_trial: hanging the macro clock pins"
+stage_note "cts: hanging the macro clock pins"
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] && ![string match *clkbuf* [$inst getName]]} {
@@ -161,4 +161,4 @@ foreach entry $lifted {
 }
 puts "macro clock pins hung on the trees: $hung"
 finish_pass
-stage_note "cts_trial: build pass done"
+stage_note "cts: build pass done"

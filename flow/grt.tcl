@@ -1,0 +1,38 @@
+# pbx global route
+source flow/common.tcl
+
+stage_note "grt: reading the clock tree"
+load_stage cts
+set ::clock_tree_built 1
+read_mode func
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Route globally, with some capacity held back for the detailed router
+stage_note "grt: global_route"
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING) $::env(GRT_ADJUSTMENT)
+global_route -verbose -congestion_report_file $reports/grt_congestion.rpt
+
+# Repair slew and capacitance on the routed wires
+stage_note "grt: repair_design"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+# Repair setup at SS and hold at FF on the routed wires
+stage_note "grt: repair_timing"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+check_placement
+connect_supplies
+check_supplies
+check_macros
+write_stage grt
+report_design_area
+stage_note "grt: done"
