@@ -294,7 +294,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out build/signoff/early

@@ -22,18 +22,123 @@ The first mutation run then caught 23 of 30 mutants over all modules, short of t
    PASS  bench        17 of 17 items passed, 32 s
    PASS  mutants      2 of 2 items passed, 436 s
 
-Four mutants survive, and each is listed here as a known weakness of the bench.
+That run left four survivors. The next section gives the three that still survive, with the reasons found when each was traced to the ports.
+
+Coverage and the protocol-model cases
+-------------------------------------
+
+The first coverage run over the twelve runs reached 99.21% of the RTL's lines (504 of 508) and 99.00% of its branches (199 of 201), above the 90% bar. It missed two points::
+
+   rtl/pbx_async_fifo.sv:208     pbx_async_fifo      elsif  if (write_state_seen == STOP) begin
+   rtl/pbx_credit_counter.sv:26  pbx_credit_counter  if     end else if (sum[7]) begin
+
+No run returned more credits than a sender had spent, so the counter never reached the 127 at which the interface stops it. The ``stall`` run now stalls the receiver of the next die, returns a credit field of 127 to a counter that holds 64, offers 147 records for that die and checks that exactly 127 entry flits leave for it.
+
+The FIFO arc cannot be reached from a reset, and it is excluded in ``signoff/pbx.toml``. Only a power-up state with the read side in CLEAR and the write side running takes the read side from CLEAR back to STOP. After a reset the write side leaves RELEASE only once it has seen the read side in RELEASE, so the read side never sees the write side stop while it clears. Simulation starts from zeros, and the scan chains that could load such a state do not exist in the RTL.
+
+Two counterexamples of the protocol models (``doc/protocol_models.rst``, Findings, and the design review rows R7 and S1) became bench cases, and the credit limit became a third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - Case
+     - Run
+     - Check
+     - Measured
+   * - CORE reset with the only new watermark of an idle die on the ring
+     - ``markers``
+     - The next die's watermark for the coming record is delivered, then sent again in the middle of a 24-cycle CORE reset and dropped. The die models refresh every 256 core cycles (228 ring cycles). The first local record after the reset must not leave before that die's refresh is sent, and must leave within 48 core cycles of it.
+     - Accepted 47 core cycles after the dropped watermark, on ``bin_data`` 268 cycles after it, 12 cycles after the refresh
+   * - Idle refresh with ``prim_ready`` low
+     - ``refresh``
+     - The link is held by the full bucket of one die whose receiver keeps its credits. The bench drops every flit for a second die from 200 to 330 core cycles after the last transfer, as that die's CORE reset would. The refresh with the last tag must reach the second die again within 288 core cycles of the dropped one while ``prim_ready`` stays low, and the block must drain once the credits come back.
+     - Refresh dropped 272 cycles after the last transfer, sent again 256 cycles later, drained
+   * - Credit counter stops at 127
+     - ``stall``
+     - Exactly 127 entry flits for 64 credits plus a field of 127
+     - 127
+
+Each new check fails on a deliberate fault in ``tests/cases``, a copy of one RTL module with one rule broken. ``tb/test_bench_faults.py`` builds the bench with the fault in place of the module, runs the one run, and passes only when that run ends in ``BENCH FAIL`` with the expected message. A missing tool, a failed build or a time-out fails the test. It takes about a minute::
+
+   python3 -m pytest -p no:cacheprovider tb/test_bench_faults.py
 
 .. list-table::
    :header-rows: 1
 
+   * - Fault
+     - Run
+     - Failure printed
+   * - ``pbx_credit_counter_wrap.sv``, the counter wraps past 127
+     - ``stall``
+     - ``63 entry flits to die 1 with its counter stopped at 127 and entries waiting``
+   * - ``pbx_watermark_store_kept.sv``, stored watermarks survive a CORE reset
+     - ``markers``
+     - ``record 066a left before die 3 sent a watermark again``
+   * - ``pbx_bucket_writer_ready_refresh.sv``, no refresh while a bucket lacks room
+     - ``refresh``
+     - ``die 3 got no refresh 00fa after its CORE reset, with prim_ready low``
+
+The function checks ran with the commands below, each with its own ``--out`` folder::
+
+   signoff run signoff/pbx.toml --only lock,design,bench,coverage,mutants
+   signoff run signoff/pbx.toml --only design,bench,goals
+
+``make signoff-function`` now runs coverage as well, so CI holds both bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Lines covered
+     - 99.21% (504 of 508)
+     - 100% (506 of 506, one point excluded)
+   * - Branches covered
+     - 99.00% (199 of 201)
+     - 100% (200 of 200)
+   * - Mutants caught, all
+     - 29 of 30, one proved equivalent
+     - 29 of 30, one proved equivalent
+   * - Mutants caught, control
+     - 18 of 20
+     - 18 of 20
+   * - ``bench_prim_per_kcycle``, ``bench_bin_per_kcycle``, ``bench_ring_per_kcycle``
+     - 1000, 1000, 1000
+     - 1000, 1000, 1000
+   * - ``bench_max_pass_cycles``
+     - 4
+     - 4
+   * - Twelve runs one after another, same build
+     - 5.2 s
+     - 5.0 s (``signoff`` reports 2.2 s of simulation, and its bench check takes 24 s with the build)
+
+The mutation draw is unchanged, so the new checks catch no further drawn mutant. The tile-bounds mutant of the first run (``pbx_tile_bounds.sv`` line 21, bit 2 of ``first`` inverted in ``first > 15``) is now proved equivalent by ``signoff`` and replaced, since ``first > 15`` depends only on bits 9 to 4.
+
+Survivors
+~~~~~~~~~
+
+Three mutants survive. No input that the interface allows can kill any of them, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
    * - Mutant
      - Why no port shows it
-   * - ``pbx_merge_compare.sv`` line 34, tag difference not zero stuck at 1
-     - It differs only when two heads hold equal tags, which records of different sources never do.
-   * - ``pbx_tile_bounds.sv`` line 21, bit 2 inverted in the row clamp compare
-     - Equivalent for 16 rows, since ``first > 15`` depends only on bits 9 to 4. The proof did not finish, so it stays a survivor.
-   * - ``pbx_occ.sv`` line 90, ``!pll_enable`` stuck at 1 in the scan grant
-     - The overlap it allows shows only when the PLL clock stops during a switch into shift, which the bench never does.
-   * - ``pbx_receiver.sv`` line 192, reset value of the credit pause counter
-     - It moves the first credit fill after a ring reset by one cycle, which no rule at the ports fixes.
+   * - ``pbx_merge_compare.sv`` line 34, ``a_minus_b[TOP-1:0] != '0`` stuck at 1 in ``earlier``, loopback head against queue 0 head
+     - ``earlier`` then reads ``a_minus_b[15]`` alone, which differs from the design only for a difference of exactly 0x8000. The result is used only when both compared entries are records, so the mutant acts only on a loopback record and a queue 0 record whose tags are exactly 2^15 apart. Two live tags are always less than 2^15 apart (interface document, Tags), because otherwise neither is later and no order exists. Equal tags, named as the cause in the first run, give a difference of 0 and do not change ``earlier``.
+   * - ``pbx_occ.sv`` line 90, ``!pll_enable`` stuck at 1 in the scan grant of the CORE controller
+     - ``pll_enable`` is high together with ``shift_pll`` for one PLL cycle only, on a switch into shift from functional mode or from a running capture pulse pair, because ``pll_free`` drops with ``shift_pll``. The mutant raises the grant one PLL cycle early. The PLL gate takes ``pll_enable`` low at the same edge, and the grant still passes two ``scan_clk`` flops before the scan gate opens, so the pulses never overlap. The only change at the ports is that shift starts one ``scan_clk`` period earlier when a ``scan_clk`` rising edge falls in that PLL cycle. The interface fixes no latency from ``scan_en`` to the first shift pulse. The bench switches modes at a falling edge of ``scan_clk``, so the PLL cycle that the mutant gains ends before the next rising edge, and a sweep of the ``scan`` run over core periods of 0.880 to 0.910 ns gave identical port traces with and without the mutant. A PLL clock that stops just after the switch does tell them apart, since the mutant then passes ``scan_clk`` and the design passes nothing. The interface asks for ``scan_clk`` in shift, so a check there would fail the design, not the mutant (see the last section).
+   * - ``pbx_receiver.sv`` line 192, reset value of ``pause`` 1 instead of 0
+     - Equivalent. The same reset clears ``offer_valid``, so in every cycle in which the two ``pause`` values differ ``fill_valid`` is 0 in both, and at the next edge without reset the mutant counts down to 0. Formally, ``pause_mutant == pause || (pause_mutant == 1 && pause == 0 && !offer_valid)`` holds after every edge and implies equal ``fill_valid``. The bounded proof in ``signoff`` found no difference in 7 time frames and stopped at its frame limit. The first run's reason, a first credit fill moved by one cycle, does not occur.
+
+Still missed
+~~~~~~~~~~~~
+
+- No run puts live tags near the edge of the 2^15 window, so the compare is not checked at its largest legal distance (32767).
+- The latency from ``scan_en`` to the first shift pulse is not checked, and the bench enters shift at one phase of ``scan_clk`` only.
+- Both clock controllers need their PLL clock running to enter shift, because the mode pins are synchronized on it and the scan grant waits for a PLL edge. The interface does not say so, and a tester that stops the PLLs before shift gets no scan clock.
+- The peer die's CORE reset in the ``refresh`` case is modelled by the bench, which drops that die's flits and returns their credits. No second block takes part.
+- ``tb/test_bench_faults.py`` is not yet part of ``make ci``.

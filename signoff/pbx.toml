@@ -61,3 +61,9 @@ name = ["scan_*"]
 modes = ["func", "capture"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]
+
+# Coverage
+[[coverage.exclude]]
+module = "pbx_async_fifo"
+text = ["if (write_state_seen == STOP)"]
+reason = "Only a power-up state with the read side in CLEAR and the write side running takes the read side from CLEAR back to STOP. After any reset the write side leaves RELEASE only once it has seen the read side in RELEASE, so the read side never sees the write side stop while it clears."

@@ -14,6 +14,8 @@ module pbx_tb;
   localparam int LINK_LEAD = 512;
   localparam int HISTORY = 32;
   localparam int MAX_REPORTS = 40;
+  localparam int CREDIT_LIMIT = 127;
+  localparam int REFRESH_CYCLES = 256;
 
   // Stream geometry modes
   localparam int GEOMETRY_MIXED = 0;
@@ -1750,7 +1752,7 @@ module pbx_tb;
             flit[10:9] = die_plus(1 + i);
             flit[17:11] = 7'(count);
             owed_to[i] -= count;
-            sender_credit[i] += count;
+            sender_credit[i] = sender_credit[i] + count > CREDIT_LIMIT ? CREDIT_LIMIT : sender_credit[i] + count;
             last_credit_field[i] = ring_cycle;
             credit_turn = (i + 1) % 3;
             placed = 1'b1;
@@ -2264,6 +2266,100 @@ module pbx_tb;
         fail("ring_error set with every queue filled to its credits");
     endtask
 
+    // Lose the only watermark of an idle die in this die's CORE reset, then time the first record after it
+    static task lost_watermark();
+      int tag;
+      int earlier;
+      int dropped_at;
+      int refreshed_at;
+      int refresh_ring;
+      realtime period;
+      realtime reset_at;
+      realtime dropped_time;
+      realtime refresh_time;
+      realtime accepted_time;
+      period = core_high + core_low;
+      refresh_ring = $rtoi(REFRESH_CYCLES * period / RING_PERIOD + 0.5);
+      note($sformatf("CORE reset with the only new watermark of die %0d on the ring, die models refresh every %0d ring_clk cycles",
+                     die_plus(1), refresh_ring));
+      model_refresh = refresh_ring;
+      source_on = 1'b0;
+      for (int i = 0; i < 3; i++)
+        hold_watermarks[i] = 1'b1;
+      push_ghost();
+      push_local_record(single_tile(die_id));
+      tag = int'(16'(stream[stream.size() - 1].serial));
+      ring_cycles(8);
+
+      // Let one watermark of the next die through before the reset, which must forget it
+      earlier = last_send[0];
+      need_watermark[0] = 1'b1;
+      hold_watermarks[0] = 1'b0;
+      for (int n = 0; n < 40 && last_send[0] == earlier; n++)
+        @(posedge ring_clk);
+      hold_watermarks[0] = 1'b1;
+      ring_cycles(40);
+
+      // Send it again in the middle of the reset
+      dropped_at = last_send[0];
+      fork
+        pulse_core_reset(0.4, 24);
+        begin
+          wait (!core_rst_n);
+          reset_at = $realtime;
+          #5.0;
+          send_rate = 256;
+          need_watermark[0] = 1'b1;
+          hold_watermarks[0] = 1'b0;
+          for (int n = 0; n < 20 && last_send[0] == dropped_at; n++)
+            @(posedge ring_clk);
+          dropped_at = last_send[0];
+          dropped_time = $realtime;
+          if (core_rst_n || $realtime - reset_at > 14.0)
+            fail($sformatf("watermark of die %0d sent %0.1f ns into the reset, not inside it", die_plus(1),
+                           dropped_time - reset_at));
+        end
+      join
+
+      // Let the post-reset marker and the record through, and cover the record from the two other dies
+      source_on = 1'b1;
+      earlier = accepted_records;
+      wait_ready(40);
+      ring_cycles(16);
+      for (int i = 1; i < 3; i++) begin
+        need_watermark[i] = 1'b1;
+        hold_watermarks[i] = 1'b0;
+      end
+      for (int n = 0; n < 40 && accepted_records == earlier; n++)
+        @(posedge core_clk);
+      accepted_time = $realtime;
+      if (accepted_records == earlier || !bin_expect.exists(tag))
+        fail($sformatf("record %s after the post-reset marker not accepted", hex_tag(16'(tag))));
+
+      // Hold the record until the refresh of the next die has been sent
+      for (int n = 0; n < 2 * refresh_ring && last_send[0] == dropped_at && bin_expect.exists(tag); n++)
+        @(posedge ring_clk);
+      refreshed_at = last_send[0];
+      refresh_time = $realtime;
+      if (refreshed_at == dropped_at) begin
+        if (!bin_expect.exists(tag))
+          fail($sformatf("record %s left before die %0d sent a watermark again", hex_tag(16'(tag)), die_plus(1)));
+        else
+          fail($sformatf("die %0d sent no refresh watermark in %0d ring_clk cycles", die_plus(1), 2 * refresh_ring));
+      end
+      for (int n = 0; n < 48 && bin_expect.exists(tag); n++)
+        @(posedge core_clk);
+      if (bin_expect.exists(tag))
+        fail($sformatf("record %s not on bin_data within 48 core_clk cycles of the refresh from die %0d",
+                       hex_tag(16'(tag)), die_plus(1)));
+      else
+        note($sformatf("record %s accepted %0.0f cycles after the dropped watermark, on bin_data %0.0f cycles after it, %0.0f after the refresh",
+                       hex_tag(16'(tag)), (accepted_time - dropped_time) / period, ($realtime - dropped_time) / period,
+                       ($realtime - refresh_time) / period));
+      model_refresh = 128;
+      send_rate = 160;
+    endtask
+
     static task run_markers();
       int tag;
       realtime accepted_at;
@@ -2316,6 +2412,8 @@ module pbx_tb;
         fail($sformatf("record %s not sent to die %0d within 256 core_clk cycles", hex_tag(16'(tag)), die_plus(1)));
       note($sformatf("record %s delivered %0.1f ns after acceptance", hex_tag(16'(tag)), $realtime - accepted_at));
       model_refresh = 128;
+      quiet(2000, 1'b1);
+      lost_watermark();
       quiet(2000, 1'b1);
       traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
       go();
@@ -2400,8 +2498,31 @@ module pbx_tb;
       finish_run();
     endtask
 
+    // Raise a full counter by 127, then count the flits it lets through to a stalled receiver
+    static task credit_limit();
+      int base_sent;
+      note($sformatf("credit field of %0d on top of %0d credits toward die %0d, its receiver stalled", CREDIT_LIMIT,
+                     sender_credit[0], die_plus(1)));
+      receiver_stall[0] = 1'b1;
+      base_sent = sender_sent[0];
+      owed_to[0] += CREDIT_LIMIT;
+      ring_cycles(8);
+      for (int k = 0; k < CREDIT_LIMIT + 20; k++)
+        push_local_record(single_tile(die_plus(1)));
+      for (int n = 0; n < 2000 && (offer_valid || link_next < stream.size()); n++)
+        @(posedge core_clk);
+      ring_cycles(200);
+      note($sformatf("%0d entry flits sent to die %0d", sender_sent[0] - base_sent, die_plus(1)));
+      if (sender_sent[0] - base_sent != CREDIT_LIMIT)
+        fail($sformatf("%0d entry flits to die %0d with its counter stopped at %0d and entries waiting",
+                       sender_sent[0] - base_sent, die_plus(1), CREDIT_LIMIT));
+      receiver_stall[0] = 1'b0;
+    endtask
+
     static task run_stall();
       setup(0, 64, 64, 64);
+      credit_limit();
+      quiet(3000, 1'b1);
       note("ring reset, credit configuration 100, 64 and 20, map configuration");
       pulse_ring_reset(0.35, 10);
       after_ring_reset(100, 64, 20);
@@ -2531,6 +2652,79 @@ module pbx_tb;
       end
     endtask
 
+    // Stall the link on a full remote bucket, and lose the refresh toward another die in that die's CORE reset
+    static task stalled_refresh();
+      int full;
+      int lost;
+      int dropped;
+      logic [15:0] tag;
+      realtime period;
+      realtime since;
+      realtime reset_from;
+      realtime reset_to;
+      realtime dropped_at;
+      realtime covered_at;
+      full = 1;
+      lost = 0;
+      period = core_high + core_low;
+      note($sformatf("link stalled on the bucket for die %0d, CORE reset of die %0d over the refresh toward it",
+                     die_plus(1 + full), die_plus(1 + lost)));
+      receiver_stall[full] = 1'b1;
+      for (int k = 0; k < QUEUE_DEPTH + BUCKET_DEPTH + 40; k++)
+        push_local_record(single_tile(die_plus(1 + full)));
+      for (int n = 0; n < 2000 && !(prim_valid && !prim_ready && $realtime - last_accepted_time > 20.0 * period); n++)
+        @(posedge core_clk);
+      if (!prim_valid || prim_ready) begin
+        fail($sformatf("prim_ready did not stay low with the bucket for die %0d full", die_plus(1 + full)));
+        receiver_stall[full] = 1'b0;
+        return;
+      end
+      tag = last_accepted_tag;
+      since = last_accepted_time;
+      watermark_log.delete();
+
+      // Model the CORE reset of the other die, which drops what arrives and credits it
+      while ($realtime < since + 200.0 * period)
+        @(posedge core_clk);
+      hold_watermarks[lost] = 1'b1;
+      reset_from = $realtime;
+      while ($realtime < since + 330.0 * period)
+        @(posedge core_clk);
+      hold_watermarks[lost] = 1'b0;
+      reset_to = $realtime;
+      while ($realtime < since + 620.0 * period)
+        @(posedge core_clk);
+      if (!prim_valid || prim_ready)
+        fail($sformatf("prim_ready rose with the bucket for die %0d still full", die_plus(1 + full)));
+
+      // Find the dropped refresh and the one after the reset
+      dropped = 0;
+      covered_at = 0.0;
+      foreach (watermark_log[k])
+        if (watermark_log[k].die == lost && watermark_log[k].tag == tag) begin
+          if (watermark_log[k].at >= reset_from && watermark_log[k].at < reset_to) begin
+            dropped++;
+            dropped_at = watermark_log[k].at;
+          end else if (watermark_log[k].at >= reset_to && covered_at == 0.0)
+            covered_at = watermark_log[k].at;
+        end
+      if (covered_at == 0.0)
+        fail($sformatf("die %0d got no refresh %s after its CORE reset, with prim_ready low", die_plus(1 + lost),
+                       hex_tag(tag)));
+      else if (dropped == 0)
+        fail($sformatf("no refresh %s toward die %0d during its CORE reset", hex_tag(tag), die_plus(1 + lost)));
+      else if (covered_at - dropped_at > (REFRESH_CYCLES + 32) * period)
+        fail($sformatf("refresh %s toward die %0d %0.0f core_clk cycles after the dropped one", hex_tag(tag),
+                       die_plus(1 + lost), (covered_at - dropped_at) / period));
+      else
+        note($sformatf("refresh %s toward die %0d dropped %0.0f cycles after the last transfer, sent again %0.0f cycles later",
+                       hex_tag(tag), die_plus(1 + lost), (dropped_at - since) / period,
+                       (covered_at - dropped_at) / period));
+
+      // Release the credits, and drain
+      receiver_stall[full] = 1'b0;
+    endtask
+
     static task run_refresh();
       int earlier;
       setup(2, 64, 64, 64);
@@ -2547,6 +2741,8 @@ module pbx_tb;
       core_cycles(620);
       check_refresh(last_accepted_tag, last_accepted_time, "prim_valid low");
       quiet(2000, 1'b1);
+      stalled_refresh();
+      quiet(3000, 1'b1);
 
       note("binner stalled, prim_valid high with prim_ready low for 600 cycles");
       bin_mode = 1;
