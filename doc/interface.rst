@@ -276,6 +276,8 @@ Clocks and test modes
 
 Each fast clock passes through an on-chip clock controller. With ``test_mode`` low the controller passes the PLL clock. With ``test_mode`` and ``scan_en`` high it passes ``scan_clk``. With ``test_mode`` high and ``scan_en`` low it passes nothing until a rising edge of ``scan_trigger``, then exactly two full pulses of the PLL clock, then nothing until the next rising edge. No runt pulse leaves a controller when ``test_mode``, ``scan_en`` or ``scan_trigger`` changes. ``scan_trigger`` may rise at any phase; it must stay high for at least 4 cycles of the slower fast clock and low for at least as long before the next rising edge.
 
+The controllers synchronize ``test_mode`` and ``scan_en`` on the PLL clocks, so both PLL clocks must run while the tester changes mode. With a PLL clock stopped, its controller cannot change mode, so a controller stopped outside shift never passes ``scan_clk``. The first ``scan_clk`` pulse reaches the trees on the third or fourth rising edge after ``scan_en`` rises, so the tester must allow 4 ``scan_clk`` periods before the first shift edge.
+
 .. list-table::
    :header-rows: 1
 
