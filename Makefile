@@ -287,6 +287,60 @@ unit: occ
 occ:
 	bash tests/occ/run.sh $(BUILD_DIR)/occ
 
+# Controllers of a netlist, four-state reset and scan shift, and their deliberate faults
+NETLIST     ?= build/pbx/final.v
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+SIM_DIR     ?= build/sim
+
+.PHONY: occ-netlist occ-fault occ-netlist-fault sim-reset sim-reset-fault sim-scan sim-scan-fault
+
+occ-netlist:
+	OCC_NETLIST=$(NETLIST) bash tests/occ/run.sh $(SIM_DIR)/occ_netlist
+
+# The check must fail on a controller without the quiet guard and on one that gives three pulses
+occ-fault:
+	mkdir -p $(SIM_DIR)
+	for fault in pbx_occ_no_guard:'low phase of|neither a PLL nor a scan pulse' pbx_occ_three_pulses:'gave 3 PLL pulses'; do \
+	  name=$${fault%%:*}; \
+	  OCC_NETLIST= OCC=tests/cases/$$name.sv bash tests/occ/run.sh $(SIM_DIR)/occ_fault_$$name 2>&1 | tee $(SIM_DIR)/occ_fault_$$name.log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "the controller check passed a deliberate fault: $$name"; exit 1; fi; \
+	  grep -q -E "$${fault#*:}" $(SIM_DIR)/occ_fault_$$name.log || { echo "$$name failed for another reason"; exit 1; }; \
+	  echo "$$name: failed as it must"; \
+	done
+
+# The check must fail on netlist controllers whose PLL gate is always enabled
+occ-netlist-fault:
+	mkdir -p $(SIM_DIR)
+	OCC_NETLIST=$(NETLIST) CUT_FAULT=tests/cases/occ_cut_pll_gate_open.sed bash tests/occ/run.sh $(SIM_DIR)/occ_netlist_fault \
+	  2>&1 | tee $(SIM_DIR)/occ_netlist_fault.log; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "the controller check passed a deliberate fault"; exit 1; fi
+	grep -q -E 'low phase of|neither a PLL nor a scan pulse' $(SIM_DIR)/occ_netlist_fault.log
+	echo "occ_cut_pll_gate_open: failed as it must"
+
+sim-reset:
+	bash tests/sim/reset.sh $(SIM_DIR)/reset
+
+# The check must fail on a receiver whose ring_error has no reset
+sim-reset-fault:
+	mkdir -p $(SIM_DIR)
+	RESET_REPLACE=rtl/pbx_receiver.sv=tests/cases/pbx_receiver_error_no_reset.sv bash tests/sim/reset.sh $(SIM_DIR)/reset_fault \
+	  2>&1 | tee $(SIM_DIR)/reset_fault.log; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "the reset check passed a deliberate fault"; exit 1; fi
+	grep -q 'unknown.*ring_error' $(SIM_DIR)/reset_fault.log
+	echo "pbx_receiver_error_no_reset: failed as it must"
+
+sim-scan:
+	bash tests/sim/scan.sh $(NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan
+
+# The check must fail on a chain list that is one stage short
+sim-scan-fault:
+	mkdir -p $(SIM_DIR)
+	CHAINS_FAULT=tests/cases/scan_chains_short_ring2.sed bash tests/sim/scan.sh $(NETLIST) $(SCAN_CHAINS) \
+	  $(SIM_DIR)/scan_fault 2>&1 | tee $(SIM_DIR)/scan_fault.log; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "the scan check passed a deliberate fault"; exit 1; fi
+	grep -q -E '^ring2 .*FAIL' $(SIM_DIR)/scan_fault.log
+	echo "scan_chains_short_ring2: failed as it must"
+
 model:
 	MODEL_BUILD=$(BUILD_DIR)/model bash model/run_models.sh
 

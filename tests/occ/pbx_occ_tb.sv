@@ -114,10 +114,17 @@ module pbx_occ_tb;
     end
   endfunction
 
+  // Shortest phases seen at the output
+  real shortest_high = 1.0e9;
+  real shortest_low = 1.0e9;
+
   always @(posedge clock_out) begin
     if (watching) begin
       if (out_fall >= 0.0 && $realtime - out_fall < pll_low - TOLERANCE) begin
         fail($sformatf("low phase of %0.3f ns before a rising edge", $realtime - out_fall));
+      end
+      if (out_fall >= 0.0 && $realtime - out_fall < shortest_low) begin
+        shortest_low = $realtime - out_fall;
       end
       may_be_pll = pll_clk && near($realtime, pll_rise);
       may_be_scan = scan_clk && near($realtime, scan_rise);
@@ -141,6 +148,9 @@ module pbx_occ_tb;
         pulse_kind[pulses - 1] = KIND_SCAN;
       end else begin
         fail($sformatf("pulse of %0.3f ns, neither a PLL nor a scan pulse", $realtime - out_rise));
+      end
+      if ($realtime - out_rise < shortest_high) begin
+        shortest_high = $realtime - out_rise;
       end
       out_fall = $realtime;
     end
@@ -232,6 +242,30 @@ module pbx_occ_tb;
     end
   endtask
 
+  // Exactly two whole PLL pulses, one period apart, since the trigger
+  integer triggers = 0;
+  integer pairs = 0;
+
+  task automatic check_pair(input real trigger_time, input string phase);
+    integer index;
+    integer seen;
+    begin
+      seen = count(KIND_PLL, trigger_time, $realtime);
+      checks = checks + 1;
+      triggers = triggers + 1;
+      if (seen != 2 || count(KIND_SCAN, trigger_time, $realtime) != 0) begin
+        fail($sformatf("trigger at %s gave %0d PLL pulses", phase, seen));
+      end else begin
+        pairs = pairs + 1;
+        for (index = pulses - 1; index > 0 && pulse_time[index] >= trigger_time; index = index - 1) begin
+          if (pulse_time[index - 1] >= trigger_time && !near(pulse_time[index] - pulse_time[index - 1], pll_total)) begin
+            fail($sformatf("capture pulses %0.3f ns apart", pulse_time[index] - pulse_time[index - 1]));
+          end
+        end
+      end
+    end
+  endtask
+
   // Capture: nothing without a trigger, then two whole consecutive PLL pulses
   // per trigger edge, at eight trigger phases within a PLL cycle
   task automatic check_capture();
@@ -255,17 +289,7 @@ module pbx_occ_tb;
         #6.0;
         scan_trigger = 1'b0;
         #6.0;
-        seen = count(KIND_PLL, trigger_time, $realtime);
-        checks = checks + 1;
-        if (seen != 2 || count(KIND_SCAN, trigger_time, $realtime) != 0) begin
-          fail($sformatf("trigger at phase %0d/8 gave %0d PLL pulses", phase, seen));
-        end else begin
-          for (index = pulses - 1; index > 0 && pulse_time[index] >= trigger_time; index = index - 1) begin
-            if (pulse_time[index - 1] >= trigger_time && !near(pulse_time[index] - pulse_time[index - 1], pll_total)) begin
-              fail($sformatf("capture pulses %0.3f ns apart", pulse_time[index] - pulse_time[index - 1]));
-            end
-          end
-        end
+        check_pair(trigger_time, $sformatf("phase %0d/8", phase));
       end
     end
   endtask
@@ -325,8 +349,69 @@ module pbx_occ_tb;
     end
   endtask
 
+  // Wait for a given offset after a scan edge and a given fraction of the
+  // PLL period after a PLL edge. The scan offset grows by less than a PLL
+  // period to reach the PLL phase.
+  real scan_phase_seen;
+  real scan_offsets [0:3];
+  real fractions [0:3];
+
+  task automatic at_phase(input real scan_offset, input real pll_fraction);
+    real wait_time;
+    begin
+      align_scan(scan_offset);
+      wait_time = pll_fraction * pll_total - ($realtime - pll_rise);
+      while (wait_time < 0.0) begin
+        wait_time = wait_time + pll_total;
+      end
+      #(wait_time);
+      scan_phase_seen = scan_running ? $realtime - scan_rise : -1.0;
+    end
+  endtask
+
+  // Capture with four triggers at fixed PLL phases and a given scan offset
+  task automatic check_capture_at(input real scan_offset);
+    real    start;
+    real    trigger_time;
+    integer phase;
+    begin
+      start = $realtime;
+      #30.0;
+      checks = checks + 1;
+      if (count(KIND_PLL, start + 15.0, $realtime) != 0 || count(KIND_SCAN, start + 15.0, $realtime) != 0) begin
+        fail("pulses in capture before a trigger");
+      end
+      for (phase = 0; phase < 4; phase = phase + 1) begin
+        at_phase(scan_offset, fractions[phase]);
+        scan_trigger = 1'b1;
+        trigger_time = $realtime;
+        #6.0;
+        scan_trigger = 1'b0;
+        #6.0;
+        check_pair(trigger_time, $sformatf("PLL phase %0.2f, scan +%0.2f ns", fractions[phase], scan_phase_seen));
+      end
+    end
+  endtask
+
+  // One mode change at a scan offset and a PLL phase, then the new mode's check
+  task automatic enter_at(input integer next, input real scan_offset, input real pll_fraction);
+    begin
+      at_phase(scan_offset, pll_fraction);
+      step = $sformatf("%s to %s at PLL phase %0.2f, scan +%0.2f ns", mode_name(mode), mode_name(next),
+                       pll_fraction, scan_phase_seen);
+      set_mode(next);
+      case (next)
+        FUNC: check_func(60);
+        SHIFT: check_shift(8);
+        default: check_capture_at(scan_offset);
+      endcase
+    end
+  endtask
+
   real    offsets [0:4];
   integer round;
+  integer scan_index;
+  integer pll_index;
 
   initial begin
     offsets[0] = 1.0;
@@ -334,7 +419,16 @@ module pbx_occ_tb;
     offsets[2] = 5.5;
     offsets[3] = 7.7;
     offsets[4] = 9.2;
-    $display("OCC test: PLL period %0.3f ns, scan period %0.1f ns", PLL_PERIOD, 2.0 * SCAN_HALF);
+    scan_offsets[0] = 0.2;
+    scan_offsets[1] = 2.7;
+    scan_offsets[2] = 5.2;
+    scan_offsets[3] = 7.7;
+    fractions[0] = 0.05;
+    fractions[1] = 0.3;
+    fractions[2] = 0.55;
+    fractions[3] = 0.8;
+    $display("OCC test: PLL period %0.3f ns, scan period %0.1f ns, tolerance %0.3f ns", PLL_PERIOD,
+             2.0 * SCAN_HALF, TOLERANCE);
 
     step = "power-up in func";
     wait (watching);
@@ -349,6 +443,19 @@ module pbx_occ_tb;
       enter(SHIFT, offsets[(round + 4) % 5]);
       enter(FUNC, offsets[round]);
       $display("round %0d: %0d checks, %0d pulses, %0d errors", round, checks, pulses, errors);
+    end
+
+    // Func, shift, capture, shift, func with every pin change at four scan
+    // offsets and four PLL phases, and four triggers in each capture
+    for (scan_index = 0; scan_index < 4; scan_index = scan_index + 1) begin
+      for (pll_index = 0; pll_index < 4; pll_index = pll_index + 1) begin
+        enter_at(SHIFT, scan_offsets[scan_index], fractions[pll_index]);
+        enter_at(CAPTURE, scan_offsets[scan_index], fractions[pll_index]);
+        enter_at(SHIFT, scan_offsets[scan_index], fractions[pll_index]);
+        enter_at(FUNC, scan_offsets[scan_index], fractions[pll_index]);
+      end
+      $display("sequence at scan +%0.1f ns: %0d checks, %0d triggers, %0d pulses, %0d errors",
+               scan_offsets[scan_index], checks, triggers, pulses, errors);
     end
 
     // Mode changes in the middle of a capture pair
@@ -375,6 +482,8 @@ module pbx_occ_tb;
     end
     $display("summary: %0d checks, %0d pulses, at most %0d scan edges held back when shift starts", checks,
              pulses, swallowed_worst);
+    $display("figures: %0d of %0d triggers gave two whole PLL pulses, shortest high %0.3f ns, shortest low %0.3f ns",
+             pairs, triggers, shortest_high, shortest_low);
     if (errors == 0) begin
       $display("PASS");
     end else begin
