@@ -1,7 +1,7 @@
 Layout checks
 =============
 
-Five of the project's own checks hold the layout to the targets that ``signoff`` does not measure in the project's terms: the scan chains, the clock trees' insertion delay and skew, utilization with the outline and routing layers, the SLVT share, and the power feed points that the ir check reads. Each is a short script in ``scripts/`` with a make target. The targets read the final database by default (``ODB``, ``DEF`` and ``CHAINS``, with ``build/pbx/final.*`` and ``build/pbx/scan_chains.txt``), and you can point them at any stage. Logs of the fault targets go to ``CHECKS_DIR`` (``build/checks``).
+The architecture leaves the scan chain domains, utilization, insertion delay and skew, and the SLVT share to the project's own scripts, and the ir check of ``signoff`` needs the power feed points of the bump plan. Five short scripts in ``scripts/`` cover these, each with a make target. The targets read the final database by default (``ODB``, ``DEF`` and ``CHAINS``, with ``build/pbx/final.*`` and ``build/pbx/scan_chains.txt``), and you can point them at any stage. The clock tree reports and the logs of the fault targets go to ``CHECKS_DIR`` (``build/checks``). Run ``check-layout-all`` with ``make -k`` to see every check when one of them fails.
 
 .. code-block:: sh
 
@@ -12,53 +12,57 @@ Five of the project's own checks hold the layout to the targets that ``signoff``
 
 A check that cannot run fails: a missing file, a line of the DEF or the chain list that the reader does not know, a master in no LEF, a report without its header or a row, or an OpenROAD error all end with a non-zero exit.
 
-Results on the clock tree database
-----------------------------------
+Results
+-------
 
-The routed database did not exist when the checks were written, so the figures below come from ``build/pbx/cts.odb`` and ``cts.def`` of the flow at ``GROWTH_PCT`` 17, with the ``scan_chains.txt`` of the same run.
+The checks were written against the clock tree database of the flow at ``GROWTH_PCT`` 17 (``build/pbx/cts.odb`` and ``cts.def``) and then run on the detailed route of the same run (``route.odb``, ``route.def`` and the extracted ``route.spef``), before the routed ECO. Both use the ``scan_chains.txt`` of that run. The final database did not exist yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 30 12 12
+   :widths: 18 24 24 24 10
 
    * - Check
      - Limit
-     - Measured on cts
-     - Result
+     - cts
+     - route
      - Run time
    * - ``check-chains``
      - every scan flop on one chain of its domain, lengths within 1 in a domain
-     - 10,332 flops on 8 + 4 chains, 885 to 886 and 812 flops
-     - pass
-     - 2 s
+     - pass, 10,332 flops, 885 to 886 (CORE) and 812 (RING)
+     - pass, the same
+     - 3 s
    * - ``check-clock-tree``
      - insertion 350 ps, skew 80 ps
-     - CORE 351.1 / 73.0 ps, RING 306.0 / 54.3 ps, func and capture alike
-     - fail (CORE insertion)
-     - 41 s
+     - fail, CORE 351.1 / 73.0 ps, RING 306.0 / 54.3 ps (estimated)
+     - fail, CORE 348.3 / 82.9 ps, RING 303.8 / 60.4 ps (SPEF)
+     - 80 s
    * - ``check-routed-layout``
      - utilization 46 to 56% (target 54%), outline 1.6:1 within 1%, signal wires on M2 to M7
-     - 53.6%, 207.36 x 129.60 um (1.600:1), no routed wires
-     - fail (not routed)
-     - 2 s
+     - fail (no wires), 53.6%, 207.36 x 129.60 um (1.600:1)
+     - pass, 53.7%, 1.600:1, wires on M2 to M7, none on M1
+     - 7 s
    * - ``check-slvt``
      - 25% of the standard cells
-     - 1,594 of 52,834 (3.0%)
-     - pass
-     - 2 s
+     - pass, 1,594 of 52,834 (3.0%)
+     - pass, 1,728 of 53,262 (3.2%)
+     - 3 s
    * - ``check-power-sources``
      - every feed point on an M9 strap of its net, file as generated
-     - 15 VDD and 15 VSS points, at most 9.28 um from their bumps
-     - pass
-     - 2 s
+     - pass, 15 points per rail, at most 9.28 um from their bumps
+     - pass, the same
+     - 3 s
 
-The CORE tree misses its insertion budget by 1.1 ps in both modes. The latest sink is a macro read clock (``g_queue[2].u_queue.g_queue_store.u_store.g_slice[0].u_macro/rclk``), which hangs behind its own buffer off a leaf of the tree. The controller takes 101.1 ps at its output against 90 ps (30 ps pin to controller and 60 ps through it), and 59.1 ps of that is the wire and port buffer from the pin to the clock gate. The tree below the controller stays within its 260 ps.
+The run times are those on the routed database. The clock tree check reads the 100 MB SPEF twice, once per mode, and peaks at 1.3 GB.
+
+Func and capture give the same clock figures, since both run the PLL clocks through the same gates. On the placement estimate the CORE tree misses its insertion budget by 1.1 ps. With the extracted wires it meets it by 1.7 ps but misses the skew budget by 2.9 ps:
 
 ::
 
-   clock      sinks macros port_to_gate  occ_out  earliest    latest      mean    skew latest sink
-   core_clk    7112     24        59.1    101.1     278.1     351.1     296.2    73.0 g_queue\[2\]...u_macro/rclk
-   ring_clk    3270     18        59.8    107.6     251.6     306.0     267.9    54.3 g_queue\[0\]...u_macro/wclk
+   clock      sinks macros port_to_gate  occ_out  earliest    latest      mean    skew  flop_skew macro_min macro_max
+   core_clk    7112     24        48.8     89.9     265.4     348.3     288.7    82.9       74.4       9.3      59.7
+   ring_clk    3270     18        60.0    105.7     243.4     303.8     264.9    60.4       50.1      10.9      39.1
+
+The earliest CORE sink is a flop of the ingest (``u_ingest.stage2_entry[14]``) and the latest is a macro read clock (``g_queue[2].u_queue.g_queue_store.u_store.g_slice[0].u_macro/rclk``). Over the CORE flops alone the spread is 74.4 ps. Every macro clock pin arrives after the mean of its tree's flops, by 9.3 to 59.7 ps on CORE and 10.9 to 39.1 ps on RING, because each hangs behind its own buffer off the input of a leaf buffer. The architecture asks the opposite, a macro clock pin that leads its registers by at most 15 ps, so the clock tree stage should take the macro pins from earlier on the tree. The controllers take 89.9 and 105.7 ps at their outputs against the 90 ps of pin and controller budget, and the RING clock alone needs 60.0 ps from its pin to the clock gate, against 30 ps.
 
 Scan chains
 -----------
@@ -73,7 +77,7 @@ Scan chains
 - chains of one domain whose lengths differ by more than one flop, which is what the scan stage's equal strips give,
 - a sequential cell off the chains (``DFF*``, ``ICG*`` and latches) outside the reset synchronizers (``u_reset``) and the clock controllers (``u_core_occ``, ``u_ring_occ``).
 
-The check lists every cell off the chains with its reason. On the cts database these are 48 controller cells (40 flops, 4 asynchronous-reset flops and the 4 clock gates) and the 8 reset synchronizer flops. The longest chain (``core1``, 886 flops) sets the shift length. The RING chains hold 812 flops, because each domain is cut separately.
+The check lists every cell off the chains with its reason. On both databases these are 48 controller cells (40 flops, 4 asynchronous-reset flops and the 4 clock gates) and the 8 reset synchronizer flops. The longest chain (``core1``, 886 flops) sets the shift length. The RING chains hold 812 flops, because each domain is cut separately.
 
 The fault case ``tests/cases/chains_mixed_domain.def`` with ``chains_mixed_domain.txt`` stitches a RING flop into the CORE chain. The check reports ``FAIL  every flop on a chain of its clock's domain (1 off)``, and ``make check-chains-fault`` passes only on that line.
 
@@ -82,7 +86,7 @@ Clock trees
 
 ``scripts/measure_clock_tree.tcl`` reads the database in one mode at SS with propagated clocks, and ``scripts/check_clock_tree.py`` holds its reports for func and capture to the budgets. The sinks are every flop clock pin and every macro ``wclk`` and ``rclk`` below a controller, found through buffers as above. The controllers' own flops sit ahead of the gates and are not sinks. A sink that sees another clock than its tree's, or no arrival at all, stops the measurement.
 
-Insertion delay is the latest arrival at a sink, counted from the clock port, so the port buffer and the controller are included. Skew is the latest less the earliest arrival over all sinks of a tree. Both use the late arrival, which carries the 5% derate of the constraints. The budgets are those of the architecture (sections on clocks and budgets): 350 ps of insertion, split 30 ps pin to controller, 60 ps through it and 260 ps of tree, and 80 ps of skew over every sink of each fast tree, the 42 macro clock pins included. The implementation requirements (section 5) state the same 350 and 80 ps with the controller included. The check also fails when the reports hold other than 42 macro clock pins.
+Insertion delay is the latest arrival at a sink, counted from the clock port, so the port buffer and the controller are included. Skew is the latest less the earliest arrival over all sinks of a tree. The report also gives the spread over the flops alone (``flop_skew``) and the earliest and latest macro clock pin less the mean flop arrival (``macro_min``, ``macro_max``), which are printed but not judged. Both use the late arrival, which carries the 5% derate of the constraints. The budgets are those of the architecture (sections on clocks and budgets): 350 ps of insertion, split 30 ps pin to controller, 60 ps through it and 260 ps of tree, and 80 ps of skew over every sink of each fast tree, the 42 macro clock pins included. The implementation requirements (section 5) state the same 350 and 80 ps with the controller included. The check also fails when the reports hold other than 42 macro clock pins.
 
 Parasitics come from ``SPEF`` when you give one (``make check-clock-tree SPEF=build/pbx/final.spef``). Without it they are estimated from the placement, because a routed database holds no global routes for ``estimate_parasitics -global_routing``, and the report's header line says which was used.
 
@@ -102,7 +106,7 @@ The fault case ``tests/cases/layout_wire_on_m8.def`` is a small routed block, 51
 SLVT share
 ----------
 
-``scripts/check_slvt_share.py`` counts the standard cells by the flavour in their name (``_SL``, ``_L``, ``_R``). Macros, taps and fill and decap cells are left out, and tie cells are counted. The limit is ``SLVT_SHARE_MAX`` (25%), from the specification's budgets, by count of cells as stated there. The area share is printed too (265.3 of 7,946.6 um2 on cts). A cell of no known flavour stops the check.
+``scripts/check_slvt_share.py`` counts the standard cells by the flavour in their name (``_SL``, ``_L``, ``_R``). Macros, taps and fill and decap cells are left out, and tie cells are counted. The limit is ``SLVT_SHARE_MAX`` (25%), from the specification's budgets, by count of cells as stated there. The area share is printed too (282.4 of 7,980.4 um2 on the routed DEF). A cell of no known flavour stops the check.
 
 The fault case ``tests/cases/slvt_heavy.def`` holds two SLVT buffers among four logic cells, beside a tap, SLVT fill and decap and a macro that must not be counted. The check reports ``FAIL  SLVT 2 of 4 standard cells, 50.0%``.
 
@@ -126,7 +130,7 @@ These are the command lines that the targets run, with the flow's settings fille
 
    python3 scripts/check_scan_chains.py --def build/pbx/final.def --chains build/pbx/scan_chains.txt $LEFS \
      --core-chains 8 --ring-chains 4
-   ODB=build/pbx/final.odb SPEF= MODE=func THREADS=2 REPORT=build/checks/clock_tree_func.txt \
+   ODB=build/pbx/final.odb SPEF=build/pbx/final.spef MODE=func THREADS=2 REPORT=build/checks/clock_tree_func.txt \
      openroad -exit -no_init scripts/measure_clock_tree.tcl
    python3 scripts/check_clock_tree.py build/checks/clock_tree_func.txt build/checks/clock_tree_capture.txt \
      --insertion-max 350 --skew-max 80 --macro-pins 42
@@ -139,8 +143,9 @@ These are the command lines that the targets run, with the flow's settings fille
 Open points
 -----------
 
-- The CORE tree misses its 350 ps insertion budget by 1.1 ps on the cts database, with estimated parasitics. The routed figure with the extracted SPEF has not been taken.
-- The layer rule and the routed utilization have not been run on a routed DEF. The wiring reader has only met the hand-made fault case.
-- Skew is the spread of arrivals over all sinks of a tree. The margin by which a macro clock pin may lead its registers (15 ps at SS) is not checked here.
-- ``check-power-sources`` compares the file with the DEF only. It does not show that the ir check's drop is met with these points, which is ``signoff``'s ir check.
+- The CORE tree misses its 80 ps skew budget by 2.9 ps on the detailed route with extracted parasitics, and the macro clock pins of both trees lag the flops instead of leading them. The cause lies in the clock tree stage.
+- The checks have not been run on ``final.odb`` and ``final.def``, which the routed ECO was still building. The figures above are from the detailed route before the ECO.
+- The macro clock pins are compared with the mean of all flops of their tree, not with the registers that they exchange data with, and the 15 ps lead allowed by the architecture is not judged.
+- ``check-power-sources`` compares the file with the DEF only. Whether the static drop stays within 2% with these points is for the ir check of ``signoff``, which has not been run.
 - The utilization band of 46 to 56% is the flow's, since the documents give 54% without one. A routed design at 47% would pass.
+- The layer rule reads the DEF's regular wiring. Vias are counted but not checked by layer, so a via to M8 without an M8 wire or patch would not be seen.

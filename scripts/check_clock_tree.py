@@ -7,7 +7,7 @@ import sys
 
 CLOCKS = ("core_clk", "ring_clk")
 HEADER = re.compile(r"^# clock tree at SS, mode (\w+), parasitics (.+), database (\S+)$")
-ROW = re.compile(r"^(\w+)\s+(\d+)\s+(\d+)" + r"\s+(-?[\d.]+)" * 6 + r"\s+(\S+)$")
+ROW = re.compile(r"^(\w+)\s+(\d+)\s+(\d+)" + r"\s+(-?[\d.]+)" * 7 + r"\s+(-?[\d.]+|-)" * 2 + r"\s+(\S+)\s+(\S+)$")
 
 
 def read_report(path):
@@ -29,7 +29,8 @@ def read_report(path):
         values = match.groups()
         rows[values[0]] = {"sinks": int(values[1]), "macros": int(values[2]), "port_to_gate": float(values[3]),
                            "occ_out": float(values[4]), "earliest": float(values[5]), "latest": float(values[6]),
-                           "skew": float(values[8]), "latest_sink": values[9]}
+                           "skew": float(values[8]), "flop_skew": float(values[9]), "macro_min": values[10],
+                           "macro_max": values[11], "earliest_sink": values[12], "latest_sink": values[13]}
     return header.group(1), header.group(2), rows
 
 
@@ -66,7 +67,10 @@ def main():
                   "%.1f ps at the controller output"
                   % ("pass" if insertion_ok and skew_ok else "FAIL", mode, clock, row["latest"], args.insertion_max,
                      row["skew"], args.skew_max, row["sinks"], row["occ_out"]))
+            print("      %.1f ps over the flops alone, macro clock pins %s to %s ps after the mean flop"
+                  % (row["flop_skew"], row["macro_min"], row["macro_max"]))
             if not (insertion_ok and skew_ok):
+                print("      earliest %s, latest %s" % (row["earliest_sink"], row["latest_sink"]))
                 failures.append(mode + " " + clock)
         macros = sum(row["macros"] for row in rows.values())
         print("%s  %s: %d macro clock pins on the trees, expected %d"

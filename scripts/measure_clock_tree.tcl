@@ -48,18 +48,17 @@ foreach inst [$block getInsts] {
 
 set report [open $::env(REPORT) w]
 puts $report "# clock tree at SS, mode $mode, parasitics $parasitics, database $database"
-puts $report [format "%-9s %6s %6s %11s %8s %9s %9s %9s %7s %s" clock sinks macros port_to_gate occ_out earliest latest \
-  mean skew "latest sink"]
+puts $report [format "%-9s %6s %6s %11s %8s %9s %9s %9s %7s %10s %9s %9s %s" clock sinks macros port_to_gate occ_out \
+  earliest latest mean skew flop_skew macro_min macro_max "earliest and latest sink"]
 foreach {clock occ} {core_clk u_core_occ ring_clk u_ring_occ} {
   if {[llength $sinks($occ)] == 0} {
     error "no sinks below $occ"
   }
 
-  # Arrive at every sink with this clock alone
-  set earliest ""
-  set latest ""
-  set total 0.0
-  set macros 0
+  # Take the arrival at every sink, which must see this clock alone
+  set arrivals {}
+  set flop_arrivals {}
+  set macro_arrivals {}
   foreach entry $sinks($occ) {
     lassign $entry name is_macro
     set pin [get_pins $name]
@@ -71,20 +70,33 @@ foreach {clock occ} {core_clk u_core_occ ring_clk u_ring_occ} {
     if {![string is double -strict $arrival] || $arrival > 1e6} {
       error "$name has no clock arrival"
     }
-    incr macros $is_macro
-    set total [expr {$total + $arrival}]
-    if {$earliest == "" || $arrival < $earliest} {
-      set earliest $arrival
+    lappend arrivals [list $arrival $name]
+    if {$is_macro} {
+      lappend macro_arrivals $arrival
+    } else {
+      lappend flop_arrivals $arrival
     }
-    if {$latest == "" || $arrival > $latest} {
-      set latest $arrival
-      set latest_pin $name
-    }
+  }
+
+  # Spread over all sinks and over the flops, and the macro pins less the mean flop
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set mean [expr {[::tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  set flop_arrivals [lsort -real $flop_arrivals]
+  set flop_mean [expr {[::tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+  set macro_min -
+  set macro_max -
+  if {[llength $macro_arrivals] > 0} {
+    set macro_arrivals [lsort -real $macro_arrivals]
+    set macro_min [format %.1f [expr {[lindex $macro_arrivals 0] - $flop_mean}]]
+    set macro_max [format %.1f [expr {[lindex $macro_arrivals end] - $flop_mean}]]
   }
   set gate_in [get_property [get_pins $occ.u_pll_gate.u_cell/CLK] arrival_max_rise]
   set occ_out [get_property [get_pins $occ.u_clock_or.u_cell/Y] arrival_max_rise]
-  puts $report [format "%-9s %6d %6d %11.1f %8.1f %9.1f %9.1f %9.1f %7.1f %s" $clock [llength $sinks($occ)] $macros \
-    $gate_in $occ_out $earliest $latest [expr {$total / [llength $sinks($occ)]}] [expr {$latest - $earliest}] $latest_pin]
+  puts $report [format "%-9s %6d %6d %11.1f %8.1f %9.1f %9.1f %9.1f %7.1f %10.1f %9s %9s %s %s" $clock \
+    [llength $arrivals] [llength $macro_arrivals] $gate_in $occ_out $earliest $latest $mean [expr {$latest - $earliest}] \
+    [expr {[lindex $flop_arrivals end] - [lindex $flop_arrivals 0]}] $macro_min $macro_max $earliest_pin $latest_pin]
 }
 close $report
 puts [exec cat $::env(REPORT)]
