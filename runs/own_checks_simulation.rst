@@ -23,7 +23,7 @@ Three of the project's own checks simulate the clock controllers, the state of t
      - shift through all 12 chains of ``NETLIST`` in Icarus
      - ``make sim-scan-fault``: ``scan_chains_short_ring2.sed``
 
-The netlist results below come from ``grt.v``, written by ``read_db build/pbx/grt.odb`` and ``write_verilog grt.v`` in OpenROAD from the global-route database of the flow running on the working tree of 76171bd (clock trees built, scan chains stitched), with the ``scan_chains.txt`` of that run. The final netlist was not available when this record was written, so ``occ-netlist`` and ``sim-scan`` have not been run on ``build/pbx/final.v``.
+The netlist results below come from two netlists written by ``read_db`` and ``write_verilog`` in OpenROAD from the databases of the flow at b074ee1, with the ``scan_chains.txt`` of that run: ``grt.v`` from ``build/pbx/grt.odb`` (clock trees built, chains stitched, globally routed) and ``route.v`` from ``build/pbx/route.odb`` (detail routed, with fillers). That flow run stopped in the ECO stage, so there was no ``build/pbx/final.v``, and ``occ-netlist`` and ``sim-scan`` have not been run on the final netlist.
 
 Controller
 ----------
@@ -187,6 +187,22 @@ Runs
    * - ``make sim-scan-fault NETLIST=grt.v SCAN_CHAINS=scan_chains.txt``
      - global-route netlist
      - 212 s
+     - pass, ring2 fails as it must
+   * - ``make occ-netlist NETLIST=route.v``
+     - routed netlist
+     - 33 s
+     - pass, same figures as ``grt.v``
+   * - ``make occ-netlist-fault NETLIST=route.v``
+     - routed netlist
+     - 37 s
+     - pass, fails as it must
+   * - ``make sim-scan NETLIST=route.v SCAN_CHAINS=scan_chains.txt``
+     - routed netlist
+     - 179 s
+     - pass, 12 of 12 chains, same table as ``grt.v``
+   * - ``make sim-scan-fault NETLIST=route.v SCAN_CHAINS=scan_chains.txt``
+     - routed netlist
+     - 176 s
      - pass, ring2 fails as it must
 
 Limits
