@@ -118,7 +118,10 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/report.tcl flow/c
 	$(PYTHON) scripts/plot_layout.py --def $(BUILD_DIR)/cts.def $(LEFS) --out $(REPORTS)/cts.png
 
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb flow/grt.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
-	$(TIME) $(LOGS)/grt.time $(OPENROAD) -exit -no_init flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log; test $${PIPESTATUS[0]} -eq 0
+	for pass in func shift; do \
+	  GRT_PASS=$$pass $(TIME) $(LOGS)/grt_$$pass.time $(OPENROAD) -exit -no_init flow/grt.tcl 2>&1 \
+	    | tee $(LOGS)/grt_$$pass.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 	$(call report_modes,grt)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb flow/route.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
@@ -349,6 +352,15 @@ bench:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Whole sign-off from the sources: the layout to GDS, every signoff check, then the project's own
+# checks and their deliberate faults. It takes hours and runs outside CI.
+OWN_CHECKS ?= check-floorplan check-layout-all occ occ-netlist sim-reset sim-scan \
+  check-floorplan-fault check-layout-faults occ-fault occ-netlist-fault sim-reset-fault sim-scan-fault
+
+.PHONY: signoff
+signoff:
+	$(PYTHON) scripts/run_signoff.py --config $(SIGNOFF_CONFIG) --checks $(OWN_CHECKS) $(SIGNOFF_ARGS)
 
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out build/signoff/early

@@ -31,6 +31,7 @@ proc read_views {{with_lef 1}} {
     set corners $::env(CORNERS)
   }
   define_corners {*}$corners
+  set ::corner_names $corners
   foreach corner $corners {
     foreach lib [lsort [glob $out/lib/$corner/*.lib]] {
       read_liberty -corner $corner $lib
@@ -76,8 +77,8 @@ proc stage_parasitics {stage} {
       if {![file exists $spef]} {
         error "no extracted parasitics for $stage: $spef"
       }
-      foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
+      foreach corner $::corner_names {
+        read_spef -corner $corner $spef
       }
     }
   }

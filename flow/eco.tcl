@@ -77,7 +77,15 @@ if {$pass == "shift"} {
   exit
 }
 
+# Unroute every signal net and keep the guides. An incremental detailed route
+# stopped on scan pins next to the new hold buffers without an access point
+# (DRT-1231), on nets that the repair had not touched.
 stage_note "eco: detailed_route"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $out/eco_maze.log \
   -or_seed 1 -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -1,6 +1,27 @@
 # pbx global route
 source flow/common.tcl
 
+# The stage runs in two sessions, chosen by GRT_PASS, for the reason given in
+# cts.tcl: routing and functional repair, then shift hold on the global routes.
+if {$::env(GRT_PASS) == "shift"} {
+  stage_note "grt: shift hold repair"
+  load_stage grt
+  set ::clock_tree_built 1
+  read_mode shift
+  set_dont_use $::env(DONT_USE_CELLS)
+  stage_parasitics grt
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_shift.rpt
+  check_placement
+  connect_supplies
+  check_supplies
+  write_stage grt
+  stage_note "grt: shift pass done"
+  exit
+}
+
 stage_note "grt: reading the clock tree"
 load_stage cts
 set ::clock_tree_built 1

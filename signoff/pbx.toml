@@ -1,4 +1,6 @@
-include = "signoff/pbx.limits.toml"
+include = ["signoff/pbx.limits.toml", "signoff/pbx.power.toml"]
+# Time-outs for a flat design of 55,000 cells
+patience = 3
 design = "design.json"
 
 [files]
