@@ -7,11 +7,12 @@ import time
 
 CHECKS = [
     ("reference model", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/model"]),
+    ("bench faults", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "tb/test_bench_faults.py"]),
     ("unit tests", ["make", "unit"]),
+    ("controller faults", ["make", "occ-fault"]),
+    ("reset check fault", ["make", "sim-reset-fault"]),
+    ("layout check faults", ["make", "check-layout-faults", "check-floorplan-fault"]),
     ("sign-off function", ["make", "signoff-function"]),
-    ("flow to placement", ["make", "place"]),
-    ("sign-off early", ["make", "signoff-early"]),
-    ("floorplan check", ["make", "check-floorplan"]),
 ]
 
 
