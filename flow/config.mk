@@ -54,6 +54,7 @@ RING_CHAINS     ?= 4
 
 # Routing
 GRT_ADJUSTMENT  ?= 0.25
+SLEW_MARGIN_PCT ?= 20
 FILL_CELLS      ?= $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 FINAL_FROM      ?= eco

@@ -44,6 +44,7 @@ if {$pass == "shift"} {
 }
 global_route -start_incremental
 if {$pass == "func"} {
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)

@@ -36,8 +36,9 @@ global_route -verbose -congestion_report_file $reports/grt_congestion.rpt
 # Repair slew and capacitance on the routed wires
 stage_note "grt: repair_design"
 estimate_parasitics -global_routing
+# Keep a margin, because slews grew by up to 60 ps from the global routes to the extracted wires
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 

@@ -22,6 +22,15 @@ foreach port {test_mode scan_en} {
 stage_note "place: global placement"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Give every tied pin its own tie cell next to it. Synthesis leaves one tie cell
+# per constant, and the high one drove the 1,344 register-file write-mask pins
+# and four controller set pins across the die, with a slew of 30 ns at the pins.
+stage_note "place: tie cells"
+foreach {cell pin} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+
 # Repair slew, capacitance and fanout. The mode pins are freed for this step,
 # because the resizer leaves a net with a constant alone and scan_en reaches every scan flop.
 stage_note "place: repair_design"
