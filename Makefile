@@ -255,22 +255,23 @@ check-slvt-fault:
 # Bump plan of each rail
 BUMP_PITCH_UM  ?= 40
 BUMP_OFFSET_UM ?= 20
+BUMP_PAD_UM    ?= 20
 FEED_LAYER     ?= M9
 POWER_SOURCES  := signoff/pbx.power.toml
 
 # Write the feed points again whenever the outline or the power grid changes
 power-sources:
 	$(PYTHON) scripts/power_sources.py --def $(DEF) --layer $(FEED_LAYER) --pitch $(BUMP_PITCH_UM) \
-	  --offset $(BUMP_OFFSET_UM) --out $(POWER_SOURCES)
+	  --offset $(BUMP_OFFSET_UM) --pad $(BUMP_PAD_UM) --out $(POWER_SOURCES)
 
 check-power-sources:
 	$(PYTHON) scripts/power_sources.py --def $(DEF) --layer $(FEED_LAYER) --pitch $(BUMP_PITCH_UM) \
-	  --offset $(BUMP_OFFSET_UM) --check $(POWER_SOURCES)
+	  --offset $(BUMP_OFFSET_UM) --pad $(BUMP_PAD_UM) --check $(POWER_SOURCES)
 
 check-power-sources-fault:
 	$(call expect_fault,power_sources_fault,FAIL  VDD: 2 feed points,\
 	  $(PYTHON) scripts/power_sources.py --def tests/cases/power_grid_straps.def --layer $(FEED_LAYER) \
-	  --pitch $(BUMP_PITCH_UM) --offset $(BUMP_OFFSET_UM) --check tests/cases/power_sources_off_strap.toml)
+	  --pitch $(BUMP_PITCH_UM) --offset $(BUMP_OFFSET_UM) --pad $(BUMP_PAD_UM) --check tests/cases/power_sources_off_strap.toml)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
