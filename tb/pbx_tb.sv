@@ -273,6 +273,8 @@ module pbx_tb;
   int           bin_rate = 256;
   logic         prev_both_high = 1'b0;
   logic         reset_fell = 1'b0;
+  logic         core_powered = 1'b0;
+  logic         core_judged;
   int           reset_edges = 0;
   int           core_reset_edges = 0;
   int           release_edges = 0;
@@ -365,6 +367,11 @@ module pbx_tb;
   int           max_pass = 0;
   int           ring_reset_edges = 0;
   logic         ring_prev_high = 1'b0;
+  // Power-up: the controllers pass no clock for about 11 PLL cycles, so the
+  // first reset acts later than the ones that follow
+  logic         ring_powered = 1'b0;
+  int           ring_settle_edges = 18;
+  logic         ring_judged;
   logic         measure_ring = 1'b0;
   int           measured_ring_cycles = 0;
   int           window_ring = 0;
@@ -1216,10 +1223,15 @@ module pbx_tb;
       end
       prev_both_high = !in_reset;
 
+      // Judge the outputs once the power-up reset has acted, 20 edges into it
+      if (!in_reset && reset_edges > 0)
+        core_powered = 1'b1;
+      core_judged = core_powered || (in_reset && reset_edges >= 20);
+
       // Count records that leave after the ring reset, until every remote source has sent an entry again
       if (!seen_ring_rst_n) begin
         ring_low_edges++;
-        if (ring_low_edges >= 4 && seen_prim_ready && !ring_ready_reported) begin
+        if (core_judged && ring_low_edges >= 4 && seen_prim_ready && !ring_ready_reported) begin
           fail($sformatf("prim_ready high at core_clk edge %0d of a ring reset", ring_low_edges));
           ring_ready_reported = 1'b1;
         end
@@ -1236,6 +1248,9 @@ module pbx_tb;
             note($sformatf("%0d records left between the ring reset and the first remote entries", blocked_transfers));
         end
       end
+
+      if (!core_judged)
+        return;
 
       // Accept a primitive transfer
       transfer = seen_prim_valid && seen_prim_ready;
@@ -1399,11 +1414,16 @@ module pbx_tb;
           ring_reset_edges = 0;
         ring_reset_edges++;
       end
+      if (ring_seen_reset_n && ring_reset_edges > 0) begin
+        ring_powered = 1'b1;
+        ring_settle_edges = 6;
+      end
       ring_prev_high = ring_seen_reset_n;
+      ring_judged = ring_powered || (!ring_seen_reset_n && ring_reset_edges >= ring_settle_edges);
       seen = seen_ring_out;
 
       // Check ring_error
-      if (!ring_seen_reset_n && ring_reset_edges >= 6 && seen_ring_error && !reset_idle_reported) begin
+      if (!ring_seen_reset_n && ring_reset_edges >= ring_settle_edges && seen_ring_error && !reset_idle_reported) begin
         fail("ring_error high during the ring reset");
         reset_idle_reported = 1'b1;
       end
@@ -1419,15 +1439,15 @@ module pbx_tb;
         if (measured_ring_cycles == 1000)
           measure_ring = 1'b0;
       end
-      if (seen[31:21] != '0)
+      if (ring_judged && seen[31:21] != '0)
         fail($sformatf("reserved header bits %h on ring_out", seen[31:21]));
 
       // Check that no credit field of this die leaves between a ring reset and the first entry for this die
-      if (!ring_seen_reset_n && ring_reset_edges >= 6) begin
+      if (!ring_seen_reset_n && ring_reset_edges >= ring_settle_edges) begin
         credit_quiet = 1'b1;
         credit_reported = 1'b0;
       end
-      if (ring_cycle > 4 && seen[6] && (credit_quiet || ring_cycle - 4 <= credit_quiet_end) && !credit_reported) begin
+      if (ring_judged && ring_cycle > 4 && seen[6] && (credit_quiet || ring_cycle - 4 <= credit_quiet_end) && !credit_reported) begin
         logic [223:0] sent;
         sent = history[(ring_cycle - 4) % HISTORY].flit;
         if (!sent[6] || sent[8:7] == die_id || seen[17:6] != sent[17:6]) begin
@@ -1436,7 +1456,7 @@ module pbx_tb;
           credit_reported = 1'b1;
         end
       end
-      if (!ring_seen_reset_n && ring_reset_edges >= 6) begin
+      if (!ring_seen_reset_n && ring_reset_edges >= ring_settle_edges) begin
         if ((seen[5:0] != '0 || seen[223:32] != '0 || seen[6] || seen[18]) && !reset_idle_reported) begin
           fail($sformatf("ring_out %h is not idle during the ring reset", seen));
           reset_idle_reported = 1'b1;
