@@ -271,6 +271,8 @@ Both resets may be asserted at any time, asynchronously, and must stay low for a
 
 No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the fourth ``core_clk`` edge after either reset falls, at the latest, until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives.
 
+At power-up the clock controllers pass no clock for up to 11 PLL cycles, while they wait for their scan gates to be seen quiet, so a reset acts only after that. Hold both resets low for at least 20 cycles of each fast clock after the clocks start. The outputs are undefined until the reset has acted.
+
 Clocks and test modes
 ---------------------
 
