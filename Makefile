@@ -178,7 +178,7 @@ check-floorplan-fault:
 ODB        ?= $(BUILD_DIR)/final.odb
 DEF        ?= $(BUILD_DIR)/final.def
 CHAINS     ?= $(BUILD_DIR)/scan_chains.txt
-SPEF       ?=
+SPEF       ?= $(BUILD_DIR)/final.spef
 CHECKS_DIR ?= build/checks
 CHECK_LEFS := --lef $(TECH_LEF) $(LEFS)
 
