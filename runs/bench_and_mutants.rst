@@ -177,3 +177,66 @@ The run expected flits to pass one ring stage per ``scan_clk`` edge, entries to 
      - 1000, 1000, 1000, 4
 
 Four controller mutants that the old content checks caught now survive, because with the flit unjudged no port shows them. They are mutant 5 (``pbx_occ.sv`` line 62, ``scan_en_pll`` stuck at 0 in the ring controller, so the ring side never shifts), 99 and 100 (``pbx_occ.sv`` lines 75 and 69, the ring controller keeps pulsing between triggers) and 104 (``pbx_sync_bit.sv`` line 12, the ring controller's ``scan_en`` synchronizer stuck at 1, so capture passes ``scan_clk``). The run no longer checks that ``scan_clk`` reaches the flops in shift, that a capture trigger gives any pulse at all, or that exactly two pulses reach the ring stages when ``ring_in_flit`` holds steady between triggers. Extra pulses could still be seen by changing ``ring_in_flit`` after the 10 ns window, where a correct controller passes no clock and no output may move. The control draw is one mutant above its 70% bar.
+
+Shift and capture clocking without content checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``scan`` run now checks that each controller passes a clock when it should and none when it should not, still without judging what the outputs carry. Three checks were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Shift clocking
+     - Over the 11 judged ``scan_clk`` edges of the first shift, ``ring_out`` and the CORE outputs must each move at least 4 times. Without chains the flits and binner entries move, with chains the scan data does.
+   * - No clock after the pulse pair
+     - ``ring_in_flit`` is changed at the end of each trigger's 10 ns window. A later pulse moves ``ring_out`` before the next trigger, which is an error. The CORE inputs are left as they were.
+   * - Pulses in capture
+     - ``ring_out`` must move for every trigger from the second on, because each trigger loads a new flit and brings the one loaded before it to the output.
+
+The counts seen in shift were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``ring_out`` moves
+     - CORE output moves
+   * - RTL
+     - 9
+     - 11
+   * - Synthesized netlist
+     - 9
+     - 11
+   * - Routed netlist with chains
+     - 11
+     - 11
+
+``tb/test_bench_faults.py`` runs ``scan`` on three faulty controllers in ``tests/cases`` (no shift, a pulse count that wraps in capture, no capture pulses) and passes only when the matching check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``gatesim`` items
+     - 24 of 24
+     - 24 of 24
+   * - Lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants caught, all
+     - 28 of 30, one proved equivalent
+     - 29 of 30, one proved equivalent
+   * - Mutants caught, control
+     - 15 of 20
+     - 18 of 20
+   * - Bench figures
+     - 1000, 1000, 1000, 4
+     - 1000, 1000, 1000, 4
+
+Mutants 5, 99, 100 and 104 are now caught by ``scan``. Mutant 104 does not pass ``scan_clk`` in capture, as first thought, but no clock at all, because the pins close the scan gate directly and the stuck synchronizer keeps the PLL gate shut. The check for pulses in capture catches it. The survivors are the three given under Survivors above.
+
+The checks count moves only, so a controller that passes one pulse per trigger instead of two, or that loses the first trigger, is not seen. The CORE outputs are not required to move in capture, because a trigger need not bring a binner transfer.

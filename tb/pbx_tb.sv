@@ -41,6 +41,7 @@ module pbx_tb;
   localparam int SHIFT_LEAD_EDGES = 6;
   localparam int SHIFT_SEQUENCE = 8;
   localparam realtime PULSE_WINDOW = 10.0;
+  localparam int SHIFT_MIN_MOVES = 4;
   localparam int RING_BLOCK_EDGE = 6;
 
   typedef struct {
@@ -2990,11 +2991,19 @@ module pbx_tb;
         if (n == SHIFT_LEAD_EDGES) begin
           start_watch();
           watch_transfers = 0;
+          core_moves = 0;
+          ring_moves = 0;
           bin_mode = 0;
         end
       end
       note($sformatf("%0d binner transfers in %0d scan_clk edges", watch_transfers,
                      shift_in.size() - SHIFT_LEAD_EDGES));
+      note($sformatf("ring_out moved %0d times and the CORE outputs %0d times in shift", ring_moves, core_moves));
+
+      // Require scan_clk on both sides. Without chains the flits and entries move, with chains the scan data.
+      if (ring_moves < SHIFT_MIN_MOVES || core_moves < SHIFT_MIN_MOVES)
+        fail($sformatf("ring_out moved %0d times and the CORE outputs %0d times in %0d scan_clk edges of shift",
+                       ring_moves, core_moves, shift_in.size() - SHIFT_LEAD_EDGES));
 
       note("capture, two ring stages and at most two binner transfers per trigger");
       @(negedge scan_clk);
@@ -3020,10 +3029,17 @@ module pbx_tb;
         scan_trigger = 1'b0;
         #(PULSE_WINDOW - high);
         capture_quiet_from = $realtime;
+
+        // Change the ring input once the pulse pair is over, so that any later pulse moves ring_out
+        ring_in_flit = scan_flit();
         #(period - PULSE_WINDOW);
         if (ring_moves > 2 || core_moves > 2)
           fail($sformatf("ring_out moved %0d times and the CORE outputs %0d times for capture trigger %0d", ring_moves,
                          core_moves, t));
+
+        // Every trigger from the second on brings the flit of the trigger before to ring_out
+        if (t > 1 && ring_moves == 0)
+          fail($sformatf("ring_out did not move for capture trigger %0d", t));
       end
 
       note("scan shift");

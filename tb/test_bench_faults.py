@@ -22,6 +22,9 @@ FAULTS = [
     ("markers", "rtl/pbx_watermark_store.sv", "pbx_watermark_store_kept.sv", "left before die"),
     ("refresh", "rtl/pbx_bucket_writer.sv", "pbx_bucket_writer_ready_refresh.sv",
      "got no refresh"),
+    ("scan", "rtl/pbx_occ.sv", "pbx_occ_no_shift.sv", "scan_clk edges of shift"),
+    ("scan", "rtl/pbx_occ.sv", "pbx_occ_free_pulses.sv", "ring_out moved between two capture triggers"),
+    ("scan", "rtl/pbx_occ.sv", "pbx_occ_no_capture.sv", "did not move for capture trigger"),
 ]
 
 
