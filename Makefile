@@ -186,7 +186,7 @@ CHECK_LEFS := --lef $(TECH_LEF) $(LEFS)
 .PHONY: check-layout-faults check-chains-fault check-clock-tree-fault check-routed-layout-fault check-slvt-fault \
   check-power-sources-fault
 
-check-layout-all: check-chains check-clock-tree check-routed-layout check-slvt check-power-sources
+check-layout-all: check-chains check-routed-layout check-slvt check-power-sources check-clock-tree
 check-layout-faults: check-chains-fault check-clock-tree-fault check-routed-layout-fault check-slvt-fault \
   check-power-sources-fault
 
@@ -356,7 +356,8 @@ signoff-function:
 
 # Whole sign-off from the sources: the layout to GDS, every signoff check, then the project's own
 # checks and their deliberate faults. It takes hours and runs outside CI.
-OWN_CHECKS ?= check-floorplan check-layout-all occ occ-netlist sim-reset sim-scan \
+OWN_CHECKS ?= check-floorplan check-chains check-routed-layout check-slvt check-power-sources check-clock-tree \
+  occ occ-netlist sim-reset sim-scan \
   check-floorplan-fault check-layout-faults occ-fault occ-netlist-fault sim-reset-fault sim-scan-fault
 
 .PHONY: signoff
