@@ -149,3 +149,8 @@ Open points
 - ``check-power-sources`` compares the file with the DEF only. Whether the static drop stays within 2% with these points is for the ir check of ``signoff``, which has not been run.
 - The utilization band of 46 to 56% is the flow's, since the documents give 54% without one. A routed design at 47% would pass.
 - The layer rule reads the DEF's regular wiring. Vias are counted but not checked by layer, so a via to M8 without an M8 wire or patch would not be seen.
+
+Final database
+--------------
+
+``make signoff`` ran these checks on the final database of the clean build (``first_full_pass.rst``). Chains, utilization (54.1%), outline, layers, SLVT share (3.2%) and the feed points passed. The clock tree check failed on the CORE tree: 369.4 ps insertion and 87.7 ps skew at SS on the extracted wires, with RING at 310.1 ps and 62.0 ps. The miss is listed in ``signoff/pending``.

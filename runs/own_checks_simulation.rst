@@ -211,3 +211,8 @@ Limits
 Every simulation is zero-delay, since the kit's models give no delays. A runt that only real gate delays would make, and the clock-gating timing of the controllers, are left to timing analysis. A race between tree leaves would show as wrong data in the scan check, and none did. Verilator starts its flops at zero, so only the Icarus runs start from unknown state.
 
 The netlist controller runs check the cut from the ports to the OR gate only, not the trees below it. The scan check covers shift only, with the resets held low, and does not check capture or the trees in functional mode. The reset check runs on a Yosys elaboration of the RTL rather than on the RTL itself, and its fault is caught only by name while the unfaulted design fails.
+
+Final netlist
+-------------
+
+``make signoff`` ran ``occ``, ``occ-netlist``, ``sim-scan`` and ``sim-reset`` and their faults on the final netlist of the clean build (``first_full_pass.rst``). The controller checks passed on the RTL and on the cut netlist controllers, and every one of the 12 chains shifted as listed with no wrong bit. ``sim-reset`` failed as before and is listed in ``signoff/pending``.

@@ -51,9 +51,29 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - not run
      - not run
      - 7,941
+   * - Development pass to GDS
+     - b074ee1 to a73eeae
+     - final, GDS
+     - +8.9 / +15.6 (flow)
+     - 0
+     - +7.9
+     - 0
+     - pass
+     - not recorded
+   * - First full pass, ``make signoff`` in a clean checkout
+     - 5808441 (bench 0bf4eea)
+     - final, GDS, whole ``signoff``
+     - +10.8 / +24.1 (flow), +0.5 worst (``signoff``)
+     - 0
+     - +8.1
+     - 0
+     - pass
+     - 8,074
 
 Records:
 
 - ``first_synthesis.rst``: the cell count and the choice of ``MAP_ENTRIES``.
 - ``trial_placement.rst``: placement and the trial clock tree, with the layout picture ``cts_trial.png``.
 - ``bench_and_mutants.rst``: the bench on the RTL, the mutation runs and the bench fix that they called for.
+- ``own_checks_layout.rst`` and ``own_checks_simulation.rst``: the project's own checks, their figures and their deliberate faults.
+- ``first_full_pass.rst``: the first whole sign-off run, the development pass before it and the layout picture ``final.png``. ``signoff.csv`` holds the figures that run recorded.
