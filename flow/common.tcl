@@ -203,6 +203,9 @@ proc cell_summary {file} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
+    }
     if {[string match TAPCELL* $name]} {
       incr count(taps)
       set tap_area [expr {$tap_area + $area}]
