@@ -103,6 +103,8 @@ Own checks
 
 The runner ended with ``own checks: 10 passed, 0 open, 2 failed`` (``check-layout-all``, which held the clock tree check in that run, and ``sim-reset``). ``signoff/pending`` did not exist yet when it ran, so neither counted as open.
 
+With ``signoff/pending`` in place, ``signoff run signoff/pbx.toml --only clocks,ir`` on the same build reads both checks as OPEN, so a whole run would end ``SIGNOFF OPEN``. The whole run was not repeated.
+
 Not run in this pass: the Murphi models (``make model``, unchanged since the last record) and a second clean build with the changes that the misses call for.
 
 What the misses call for
