@@ -137,8 +137,10 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/report.tcl flow/c
 	$(call report_modes,eco)
 
 $(BUILD_DIR)/eco_slew.odb: $(BUILD_DIR)/eco.odb flow/eco_slew.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
-	$(TIME) $(LOGS)/eco_slew.time $(OPENROAD) -exit -no_init flow/eco_slew.tcl 2>&1 | tee $(LOGS)/eco_slew.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	for pass in split shift func; do \
+	  ECO_SLEW_PASS=$$pass $(TIME) $(LOGS)/eco_slew_$$pass.time $(OPENROAD) -exit -no_init flow/eco_slew.tcl 2>&1 \
+	    | tee $(LOGS)/eco_slew_$$pass.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 	$(call report_modes,eco_slew)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl

@@ -4,14 +4,29 @@ source flow/common.tcl
 # The ECO routes every signal net again from its guides, so a few nets come out
 # longer than the wires that its repair saw. This stage repairs slew and
 # capacitance on the ECO's own extraction and routes only the nets it changes.
-stage_note "eco_slew: reading eco"
-load_stage eco
+#
+# It runs in three sessions, chosen by ECO_SLEW_PASS, for the reason given in
+# cts.tcl. The split pass splits the slow clock leaves, upsizes the slow macro
+# clock buffers, repairs data slew and functional hold, and routes. The new
+# leaves and the larger macro buffers move the clock arrivals by up to 20 ps,
+# and their wires are only estimated before the route, so hold is repaired
+# again on the pass's own extraction: in shift, then in func, which routes the
+# hold buffers of both.
+set pass $::env(ECO_SLEW_PASS)
+set from [dict get {split eco shift eco_slew_split func eco_slew_shift} $pass]
+set wires [dict get {split eco shift eco_slew_split func eco_slew_split} $pass]
+set mode [expr {$pass == "shift" ? "shift" : "func"}]
+
+stage_note "eco_slew: $pass pass, reading $from"
+load_stage $from
 set ::clock_tree_built 1
-read_mode func
+read_mode $mode
 set_dont_use $::env(DONT_USE_CELLS)
-stage_parasitics eco
-read_mode func
+stage_parasitics $wires
+read_mode $mode
 report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Note each cell's master and place, and each net's pins
 set block [ord::get_db_block]
@@ -32,6 +47,76 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set pins([$net getName]) [net_pins $net]
   }
+}
+
+# Unroute the nets whose pins changed or whose cells were added, resized or moved
+proc unroute_touched {} {
+  global block pins cells pass
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND"} {
+      continue
+    }
+    set changed [expr {![info exists pins([$net getName])] || $pins([$net getName]) != [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set name [[$iterm getInst] getName]
+      set changed [expr {![info exists cells($name)] || $cells($name) != [cell_state [$iterm getInst]]}]
+    }
+    if {$changed} {
+      lappend touched [$net getName]
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "nets unrouted by the $pass pass: [llength $touched]"
+  puts "  [lrange $touched 0 19]"
+}
+
+# Route the unrouted nets from their guides, fill, check and extract
+proc route_and_extract {name} {
+  global reports out
+  stage_note "eco_slew: detailed_route"
+  detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $out/${name}_maze.log -or_seed 1 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  connect_supplies
+  check_supplies
+  check_macros
+  write_stage $name
+  report_design_area
+  stage_note "eco_slew: extraction"
+  extract_stage $name
+}
+
+# Hold on the split pass's extraction: shift hold at FF, keeping the input
+# port nets whole, then functional hold with the routing of both
+if {$pass != "split"} {
+  stage_note "eco_slew: $pass hold repair"
+  if {$pass == "shift"} {
+    remove_fillers
+  }
+  global_route -start_incremental
+  if {$pass == "shift"} {
+    repair_shift_hold
+  } else {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  }
+  detailed_placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  unroute_touched
+  global_route -end_incremental -congestion_report_file $reports/eco_slew_${pass}_congestion.rpt
+  if {$pass == "shift"} {
+    write_stage eco_slew_shift
+  } else {
+    route_and_extract eco_slew
+  }
+  stage_note "eco_slew: $pass pass done"
+  exit
 }
 
 # Split each clock leaf whose sinks see more than CLOCK_PIN_SLEW_PS at SS. The
@@ -120,41 +205,7 @@ repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 
-# Unroute the nets whose pins changed or whose cells were added, resized or moved
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND"} {
-    continue
-  }
-  set changed [expr {![info exists pins([$net getName])] || $pins([$net getName]) != [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} {
-      break
-    }
-    set name [[$iterm getInst] getName]
-    set changed [expr {![info exists cells($name)] || $cells($name) != [cell_state [$iterm getInst]]}]
-  }
-  if {$changed} {
-    lappend touched [$net getName]
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "nets unrouted by the slew repair: [llength $touched]"
-puts "  [lrange $touched 0 19]"
+unroute_touched
 global_route -end_incremental -congestion_report_file $reports/eco_slew_congestion.rpt
-
-stage_note "eco_slew: detailed_route"
-detailed_route -output_drc $reports/eco_slew_drc.rpt -output_maze $out/eco_slew_maze.log -or_seed 1 -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-connect_supplies
-check_supplies
-check_macros
-
-write_stage eco_slew
-report_design_area
-stage_note "eco_slew: extraction"
-extract_stage eco_slew
-stage_note "eco_slew: done"
+route_and_extract eco_slew_split
+stage_note "eco_slew: split pass done"
