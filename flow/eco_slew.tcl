@@ -140,6 +140,56 @@ proc sink_slew {net} {
   }
   return $worst
 }
+# Half-perimeter of a group of sinks, in database units
+proc span {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc centroid {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+# Cut the sinks in two along the cluster's longer side, where the larger of
+# the two groups' spans is smallest
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set best ""
+  for {set cut 1} {$cut < [llength $sinks]} {incr cut} {
+    set low [lrange $sinks 0 [expr {$cut - 1}]]
+    set high [lrange $sinks $cut end]
+    set cost [expr {max([span $low], [span $high])}]
+    if {$best == "" || $cost < [lindex $best 0]} {
+      set best [list $cost $low $high]
+    }
+  }
+  return [lrange $best 1 2]
+}
+# Cut the sinks until no group spans more than CLOCK_LEAF_SPAN_UM (half
+# perimeter). On the ECO's extraction every leaf of 24 sinks that spans up to
+# 56 um reads at most 47 ps at SS; the three over 60 ps span 80 to 117 um. The
+# worst held three registers 55 um from the other 21, and one cut at the
+# median had left them on a 52 um group.
+proc sink_groups {sinks} {
+  if {[llength $sinks] < 2 || [span $sinks] <= $::env(CLOCK_LEAF_SPAN_UM) * 1000} {
+    return [list $sinks]
+  }
+  set groups {}
+  foreach half [split_sinks $sinks] {
+    lappend groups {*}[sink_groups $half]
+  }
+  return $groups
+}
 set split 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -171,31 +221,48 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set leaf [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-  set leaf_net [odb::dbNet_create $block [$net getName]_split]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [[$inst findITerm A] getNet]
-  [$leaf findITerm Y] connect $leaf_net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $leaf_net
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set groups [sink_groups $sinks]
+  if {[llength $groups] == 1} {
+    set groups [split_sinks $sinks]
   }
-  $leaf setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $leaf setPlacementStatus PLACED
+  # The group nearest the leaf buffer keeps it, and each other group gets a new
+  # leaf of the same cell on the same input net
+  lassign [$inst getLocation] bx by
+  set nearest ""
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set distance [expr {abs($x - $bx) + abs($y - $by)}]
+    if {$nearest == "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $group]
+    }
+  }
+  set kept [lindex $nearest 1]
+  set spans {}
+  set index 0
+  foreach group $groups {
+    lappend spans [format %.1f [expr {[span $group] / 1000.0}]]
+    lassign [centroid $group] x y
+    # Each leaf buffer stands at the centre of its own sinks, as the tree builder places them
+    if {$group == $kept} {
+      $inst setLocation $x $y
+      continue
+    }
+    incr index
+    set leaf [odb::dbInst_create $block [$inst getMaster] ${name}_split$index]
+    set leaf_net [odb::dbNet_create $block [$net getName]_split$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$inst findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf_net
+    }
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+  }
   incr split
-  puts [format "%s: %.1f ps at its sinks, %d of %d sinks moved to %s" $name $slew [llength $far] [llength $sinks] \
-    [$leaf getName]]
+  puts [format "%s: %.1f ps at its %d sinks, now %d leaves of %s sinks, spanning %s um" $name $slew [llength $sinks] \
+    [llength $groups] [join [lmap group $groups {llength $group}] /] [join $spans /]]
 }
 puts "clock leaves split: $split, macro clock buffers resized: $resized"
 
