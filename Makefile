@@ -49,10 +49,10 @@ export SYNTH_PERIOD_PS FLOP_VT ABC_VT_FLAVORS DONT_USE_CELLS SLVT_SHARE_MAX ABC_
 export CORE_UTIL UTIL_BAND ASPECT_RATIO GROWTH_PCT CORE_MARGIN_UM MACRO_HALO_UM PIN_CHANNEL_UM PAIR_GAP_UM
 export INGEST_BAND_PCT MERGE_BAND_PCT RING_BAND_MIN_UM RING_PIN_PITCH_UM OCC_OFFSET_UM TAP_DISTANCE_UM TOP_ROUTING PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS
 export CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_PORT_BUFFER CTS_WIRE_LAYER MACRO_CLOCK_NEAR_UM LEAF_FEED_MAX_UM LEAF_FEED_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CORE_CHAINS RING_CHAINS
-export GRT_ADJUSTMENT SLEW_MARGIN_PCT FILL_CELLS FINAL_FROM CLOCK_PIN_SLEW_PS CLOCK_LEAF_SPAN_UM
+export GRT_ADJUSTMENT SLEW_MARGIN_PCT FILL_CELLS FINAL_FROM CLOCK_PIN_SLEW_PS CLOCK_LEAF_SPAN_UM LAST_SLEW_MARGIN_PCT
 
-.PHONY: all synth floorplan scan place cts grt route eco eco_slew final gds check-floorplan check-floorplan-fault clean-flow
-.PHONY: report-place report-cts report-grt report-route report-eco report-eco_slew report-final
+.PHONY: all synth floorplan scan place cts grt route eco eco_slew eco_last final gds check-floorplan check-floorplan-fault clean-flow
+.PHONY: report-place report-cts report-grt report-route report-eco report-eco_slew report-eco_last report-final
 
 all: gds check-floorplan check-floorplan-fault
 
@@ -65,6 +65,7 @@ grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco_slew: $(BUILD_DIR)/eco_slew.odb
+eco_last: $(BUILD_DIR)/eco_last.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -143,6 +144,10 @@ $(BUILD_DIR)/eco_slew.odb: $(BUILD_DIR)/eco.odb flow/eco_slew.tcl flow/report.tc
 	done
 	$(call report_modes,eco_slew)
 
+$(BUILD_DIR)/eco_last.odb: $(BUILD_DIR)/eco_slew.odb flow/eco_last.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
+	$(TIME) $(LOGS)/eco_last.time $(OPENROAD) -exit -no_init flow/eco_last.tcl 2>&1 | tee $(LOGS)/eco_last.log; test $${PIPESTATUS[0]} -eq 0
+	$(call report_modes,eco_last)
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
 	$(TIME) $(LOGS)/final.time $(OPENROAD) -exit -no_init flow/final.tcl 2>&1 | tee $(LOGS)/final.log; test $${PIPESTATUS[0]} -eq 0
 	$(call report_modes,final)
@@ -166,7 +171,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	if grep -E '^\[ERROR\]|Traceback' $(LOGS)/gds.log; then exit 1; fi
 	grep -c 'WARNING.*ignored' $(LOGS)/gds.log || true
 
-report-place report-cts report-grt report-route report-eco report-eco_slew report-final: report-%:
+report-place report-cts report-grt report-route report-eco report-eco_slew report-eco_last report-final: report-%:
 	$(call report_modes,$*)
 
 check-floorplan: $(BUILD_DIR)/place.odb

@@ -64,5 +64,6 @@ FILL_CELLS      ?= $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_A
                    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 CLOCK_PIN_SLEW_PS ?= 60
 CLOCK_LEAF_SPAN_UM ?= 40
-FINAL_FROM      ?= eco_slew
+LAST_SLEW_MARGIN_PCT ?= 5
+FINAL_FROM      ?= eco_last
 GDS_ALLOW_EMPTY ?= fakeregfile.*
