@@ -87,6 +87,15 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - 0
      - pass; three new clock nets unrouted
      - 7,851
+   * - Release build
+     - 5afe395 (views c51b254)
+     - eco_last, final, GDS, views, whole ``signoff`` and ``--release``
+     - +7.1 / +17.1
+     - 0
+     - +10.0
+     - 0
+     - pass
+     - 7,854
 
 Records:
 
@@ -97,6 +106,7 @@ Records:
 - ``first_full_pass.rst``: the first whole sign-off run, the development pass before it and the layout picture ``final.png``. ``signoff.csv`` holds the figures that run recorded.
 - ``closure_studies.rst``: the drop of each power grid tried on the first pass's database, and the cause of the 10 ps between the flow's and ``signoff``'s port paths.
 - ``closure_pass.rst``: the second whole sign-off run, with the new grid, trees and repairs, and the slew ECO stage that followed it.
+- ``release_build.rst``: the clean run that signs the design off (``SIGNOFF PASS``), with the last slew ECO stage, and the layout picture ``final.png``.
 - ``handoff_views.rst``: the hand-off views and their timing against the flat design.
 - ``netlist_rates.rst``: the link rates and the pass-through on a routed netlist.
 - ``protocol_models_run.rst``: a ``make model`` run of both Murphi models.
