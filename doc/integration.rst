@@ -3,14 +3,14 @@ Ponza-PBX integration
 
 ``pbx`` is one flat hard block in ASAP7, one instance on each of the four dies. It takes primitive records on the north edge, hands the die's own records to the binner on the south edge, takes ring flits from the upstream die on the west edge and sends flits to the downstream die on the east edge. The clock, reset, strap and test pins stand in the middle of the south edge. The block has its own clock controllers and trees, so you bring each clock to its pin and the block distributes it.
 
-Every table of figures names its run in its title. The figures come from the closure pass, the clean sign-off build of commit 5b61bd5 (``runs/closure_pass.rst``), whose layout was made by ``make signoff`` in a clean checkout. A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. The block is not signed off yet. The misses that concern you are listed at the end.
+Every table of figures names its run in its title. The figures come from the release build, the clean sign-off build by ``make signoff`` whose layout equals that of a clean checkout of commit 5afe395 (``runs/release_build.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. The block is signed off, release 1.0 (commit 5afe395).
 
 Outline and pins
 ----------------
 
 The die is 207.36 x 129.60 um (1.600:1), with the origin at its south-west corner. The core is 203.04 x 125.28 um, inset 2.16 um on every side. Every signal pin stands on the die edge. Pins on the north and south edges are on M5 (0.024 x 0.192 um), pins on the west and east edges on M4 (0.192 x 0.024 um). Within a bus the bits run in order, bit 0 at the west end or the south end.
 
-.. list-table:: Signal pins, ``final.def`` of the closure pass (layout of 5b61bd5)
+.. list-table:: Signal pins, ``final.def`` of the release build (layout of 5afe395)
    :header-rows: 1
    :widths: 26 8 8 12 46
 
@@ -65,7 +65,7 @@ The die is 207.36 x 129.60 um (1.600:1), with the origin at its south-west corne
      - 1
      - y 85.212
 
-.. list-table:: Pins in the middle of the south edge, ``final.def`` of the closure pass (layout of 5b61bd5)
+.. list-table:: Pins in the middle of the south edge, ``final.def`` of the release build (layout of 5afe395)
    :header-rows: 1
 
    * - Pins
@@ -96,7 +96,7 @@ Clocks
 
 The port budgets below count from the mean clock arrival at the port registers, so that arrival is the insertion delay that you balance your clock tree against. Your registers that exchange data with the block should see the clock at about that time.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock pin, ``clocks`` figures of ``signoff``, closure pass (layout of 5b61bd5)
+.. list-table:: Mean clock arrival at the port registers, from the clock pin, ``clocks`` figures of ``signoff``, release build (layout of 5afe395)
    :header-rows: 1
 
    * - Clock
@@ -106,23 +106,23 @@ The port budgets below count from the mean clock arrival at the port registers, 
      - FF
    * - ``core_clk``
      - func, capture
-     - 282.1 ps
-     - 220.4 ps
-     - 187.4 ps
+     - 281.8 ps
+     - 220.2 ps
+     - 187.1 ps
    * - ``ring_clk``
      - func, capture
-     - 259.5 ps
-     - 203.2 ps
-     - 173.0 ps
+     - 261.2 ps
+     - 204.7 ps
+     - 174.3 ps
    * - ``scan_clk``
      - shift
-     - 271.2 ps
-     - 212.4 ps
-     - 180.6 ps
+     - 271.6 ps
+     - 212.7 ps
+     - 180.9 ps
 
 Outside its own modes each clock reaches only the controllers' own flops, at 62.3 ps (``core_clk``) and 63.7 ps (``ring_clk``) in shift and 61.6 ps (``scan_clk``) in func and capture, at SS.
 
-.. list-table:: Clock trees at SS in func and capture, ``check-clock-tree`` on the final database of the closure pass (layout of 5b61bd5)
+.. list-table:: Clock trees at SS in func and capture, ``check-clock-tree`` on the final database of the release build (layout of 5afe395)
    :header-rows: 1
 
    * - Figure
@@ -142,30 +142,30 @@ Outside its own modes each clock reaches only the controllers' own flops, at 62.
      - 111.5 ps
      - 120 ps
    * - Earliest sink
-     - 286.4 ps
-     - 263.9 ps
+     - 286.5 ps
+     - 264.4 ps
      -
    * - Latest sink
-     - 336.2 ps, a flop
-     - 326.7 ps, a register-file clock pin (estimate)
+     - 335.8 ps, a flop
+     - 328.6 ps, a register-file clock pin (estimate)
      - 350 ps
    * - Skew over every sink
-     - 49.8 ps
-     - 62.9 ps (estimate)
+     - 49.3 ps
+     - 64.3 ps (estimate)
      - 80 ps
    * - Skew over the flops alone
-     - 49.8 ps
-     - 50.1 ps
+     - 49.3 ps
+     - 49.7 ps
      -
 
-The latest RING sink is a register-file clock pin, whose capacitance comes from the typical-only model, so its arrival and the RING skew are estimates. Both trees meet the insertion and skew budgets. The CORE tree has five buffer levels below its controller (1 ``BUFx16f``, 2, 4 and 16 ``BUFx12``, 32 ``BUFx16f``) and 318 leaf buffers, 294 ``BUFx8`` and 24 ``BUFx4`` on the register-file clock pins. The RING tree has four levels (1 ``BUFx16f``, 2 and 8 ``BUFx12``, 16 ``BUFx16f``) and 153 leaf buffers, 135 ``BUFx8``, and 17 ``BUFx4`` and one ``BUFx12`` on the register-file clock pins. Every tree buffer is SLVT (``final_func.clock_structure.txt``). The controllers' own flops see a clock slew of 21.9 ps at TT, but 27 clock pins of the RING tree exceed the 60 ps limit (see the open items).
+The latest RING sink is a register-file clock pin, whose capacitance comes from the typical-only model, so its arrival and the RING skew are estimates. Both trees meet the insertion and skew budgets. The CORE tree has five buffer levels below its controller (1 ``BUFx16f``, 2, 4 and 16 ``BUFx12``, 32 ``BUFx16f``) and 318 leaf buffers, 294 ``BUFx8`` on flops and 23 ``BUFx4`` and one ``BUFx8`` on the register-file clock pins. The RING tree has four levels (1 ``BUFx16f``, 2 and 8 ``BUFx12``, 16 ``BUFx16f``) and 157 leaf buffers, 139 ``BUFx8`` on flops and 15 ``BUFx8``, 2 ``BUFx4`` and one ``BUFx12`` on the register-file clock pins. Every tree buffer is SLVT (``final_func.clock_structure.txt``). At TT the controllers' own flops see a clock slew of 21.9 ps and no clock pin exceeds the 60 ps limit. The worst flop clock pin sees 37.6 ps (the first stage of the RING reset synchronizer) and the worst register-file clock pin 54.4 ps (estimate), in ``signoff``'s timing of the release build.
 
 Port budgets
 ------------
 
 Each budget is the delay that the path outside the block may take, counted from the clock edge at the block's mean port register arrival. An input may arrive up to that budget after the edge and must not change before it. An output is valid that long before the next edge and does not change before the edge. The block assumes every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. Capture is timed exactly as func.
 
-.. list-table:: Port budgets (constraints) and worst slack at the ports in func, ``signoff`` timing of the closure pass (layout of 5b61bd5)
+.. list-table:: Port budgets (constraints) and worst slack at the ports in func, ``signoff`` timing of the release build (layout of 5afe395)
    :header-rows: 1
    :widths: 26 8 12 20 17 17
 
@@ -179,58 +179,58 @@ Each budget is the delay that the path outside the block may take, counted from 
      - north
      - ``core_clk``
      - 350 ps
-     - +277.3 ps
-     - +13.9 ps
+     - +277.0 ps
+     - +13.7 ps
    * - ``prim_ready`` (out)
      - north
      - ``core_clk``
      - 350 ps
-     - +320.6 ps
-     - +72.9 ps
+     - +320.1 ps
+     - +73.4 ps
    * - ``bin_ready`` (in)
      - south
      - ``core_clk``
      - 400 ps
-     - +19.9 ps
-     - +18.4 ps
+     - +19.4 ps
+     - +18.1 ps
    * - ``bin_valid``, ``bin_data`` (out)
      - south
      - ``core_clk``
      - 400 ps
-     - +230.3 ps
-     - +44.1 ps
+     - +230.9 ps
+     - +44.3 ps
    * - ``ring_in_flit`` (in)
      - west
      - ``ring_clk``
      - 500 ps
-     - +226.3 ps
-     - +9.4 ps
+     - +225.0 ps
+     - +11.2 ps
    * - ``ring_out_flit``, ``ring_error`` (out)
      - east
      - ``ring_clk``
      - 500 ps
-     - +90.6 ps
-     - +46.3 ps
+     - +91.6 ps
+     - +44.9 ps
    * - ``scan_core_in`` / ``scan_core_out``
      - south
      - ``core_clk``
      - 350 ps
-     - +262.5 / +272.0 ps
-     - +16.9 / +59.5 ps
+     - +261.9 / +272.1 ps
+     - +16.6 / +59.7 ps
    * - ``scan_ring_in`` / ``scan_ring_out``
      - south
      - ``ring_clk``
      - 500 ps
-     - +200.2 / +238.5 ps
-     - +18.3 / +68.8 ps
+     - +198.9 / +239.6 ps
+     - +19.0 / +67.8 ps
    * - ``core_rst_n``, ``ring_rst_n``, ``scan_trigger``, ``die_id``
      - south
      - none
      - 888 ps bound inside, no hold
-     - +729.3, +778.5, +812.1, +44.9 ps
+     - +729.2, +778.5, +812.1, +45.5 ps
      -
 
-``bin_ready`` has the least margin, 19.9 ps, so the binner must drive it within its 400 ps and no later. In shift every port is timed against ``scan_clk`` with 4 ns outside instead, which the tester timing in ``doc/dft_controller_note.rst`` turns into windows at the pins.
+``bin_ready`` has the least margin, 19.4 ps, so the binner must drive it within its 400 ps and no later. In shift every port is timed against ``scan_clk`` with 4 ns outside instead, which the tester timing in ``doc/dft_controller_note.rst`` turns into windows at the pins.
 
 Resets
 ------
@@ -289,11 +289,11 @@ Both kinds need a source die other than the destination, cost no credit and earn
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are the M9 straps of each net. In the closure pass these are 34 straps per net, 2 um wide on a 6 um pitch, from y 2.151 to 127.449 um, the ``VDD`` straps centred at x 6.16 + 6 k um and the ``VSS`` straps at x 3.16 + 6 k um (k from 0 to 33). Take them from the LEF (``views/pbx.lef``) and the feed points from ``signoff/pbx.power.toml``.
+The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are the M9 straps of each net. In the release build these are 34 straps per net, 2 um wide on a 6 um pitch, from y 2.151 to 127.449 um, the ``VDD`` straps centred at x 6.16 + 6 k um and the ``VSS`` straps at x 3.16 + 6 k um (k from 0 to 33). Take them from the LEF (``views/pbx.lef``) and the feed points from ``signoff/pbx.power.toml``.
 
 The package feeds each rail from bumps on a 40 um square pitch, the ``VSS`` grid offset from the ``VDD`` grid by 20 um in x and in y. ``scripts/power_sources.py`` centres both grids on the die and feeds each bump along the M9 straps of its net under a 20 um pad, at points 1 um apart. ``make power-sources`` writes these feed points to ``signoff/pbx.power.toml``, which the IR drop check of ``signoff`` reads.
 
-.. list-table:: Bumps over the block, ``make power-sources`` on ``final.def`` of the closure pass (layout of 5b61bd5)
+.. list-table:: Bumps over the block, ``make power-sources`` on ``final.def`` of the release build (layout of 5afe395)
    :header-rows: 1
 
    * - Rail
@@ -313,14 +313,14 @@ Your bump array must put the bumps of each rail at these positions over the bloc
 
 The block's share of the IR drop limit is 2% per rail at SS (12.6 mV at 0.63 V), measured from ideal supplies at the feed points. The drop in the bumps, the package and any grid of yours above M9 adds to it and must come out of the chip's own budget.
 
-.. list-table:: Power and static IR drop at SS on the workload, ``signoff`` of the closure pass (layout of 5b61bd5)
+.. list-table:: Power and static IR drop at SS on the workload, ``signoff`` of the release build (layout of 5afe395)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Power
-     - 149.5 mW (estimate), of which 123.7 mW in the register files and 7.3 mW in the clock
+     - 149.6 mW (estimate), of which 123.7 mW in the register files and 7.4 mW in the clock
      -
    * - Static drop, ``VDD``
      - 0.87%, 5.5 mV (estimate)
@@ -334,7 +334,7 @@ The worst drop on both rails lies at a register file of ingress queue 0. The reg
 Routing layers
 --------------
 
-.. list-table:: Layers, ``flow/floorplan.tcl``, ``flow/config.mk`` and the wire lengths of ``signoff``, closure pass (layout of 5b61bd5)
+.. list-table:: Layers, ``flow/floorplan.tcl``, ``flow/config.mk`` and the wire lengths of ``signoff``, release build (layout of 5afe395)
    :header-rows: 1
 
    * - Layer
@@ -344,22 +344,22 @@ Routing layers
      - pin access only
      - follow-pin rails
    * - M2
-     - 115,908 um
+     - 115,673 um
      - follow-pin rails
    * - M3
-     - 146,066 um
+     - 145,691 um
      -
    * - M4
-     - 131,631 um, west and east pins, register-file pins
+     - 131,791 um, west and east pins, register-file pins
      -
    * - M5
-     - 50,688 um, north and south pins
+     - 50,929 um, north and south pins
      - 0.12 um straps every 5.4 um, every 1.35 um over the register files
    * - M6
-     - 91,248 um
+     - 91,611 um
      - 0.288 um straps every 5.4 um, every 2.7 um over the register files
    * - M7
-     - 11,560 um
+     - 11,979 um
      - 0.544 um straps every 10.8 um, every 5.4 um over the register files
    * - M8
      - none
@@ -424,16 +424,13 @@ Hand-off files
 
 The committed mode files take ``at_mean_arrival`` from the ``signoff`` installation (``/opt/signoff/sdc.tcl``).
 
-``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files are those of the closure pass (layout of 5b61bd5). The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
+``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files are those of the release build (layout of 5afe395), and ``signoff``'s ``rebuilt`` check held them equal to its own rebuild (10 of 10 items). The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
 
 Open items
 ----------
 
-``signoff`` gives the closure pass ``SIGNOFF FAIL``, with 27 checks passed and ``clocks`` and ``electrical`` failed. These misses affect integration:
+``signoff`` gives the release build ``SIGNOFF PASS``, with 29 checks passed and none failed. Five checks had nothing to judge (``frozen``, ``antenna``, ``levels``, ``faults`` and ``record``). The block is signed off, release 1.0 (commit 5afe395), and no miss remains that affects integration.
 
-- Clock pin slew of 81.0 ps at TT against 60 ps on 27 clock pins of the RING tree, in every mode. They are 13 ``ring_out_flit`` registers on the east edge, three registers of the sender's prefetch and 11 registers on the read side of bucket 2. A register-file clock pin of bucket 1 sees 60.5 ps (estimate), which the check leaves out, because it counts the clock pins of the 10,331 flops only.
-- Data pin slew of 432.6 ps at SS against 320 ps on five pins of one net (``_10115_``, driven by ``u_ingest.stage4_entry[53]``), in every mode.
+The build includes the slew ECO stage. It split three RING leaves into 2, 2 and 3 leaves by span, upsized 16 macro clock buffers and repaired hold again on its own extraction, so the clock pin slew and the data pin slew of the closure pass are met. The last slew ECO stage (``eco_last``) then buffered the one net that still read over the limit on the slew ECO's extraction (320.6 ps at ``_56799_/A`` against 320 ps, net ``_10001_`` from the scan flop ``u_ingest.stage4_entry[167]``) and routed two nets again. The worst data pin slew at SS is now 315.5 ps.
 
-The flow has since gained a slew ECO stage (commit a1bd68e) for both misses. It is not part of this build, and its figures are not in this document.
-
-Of the project's own checks in ``make signoff``, every check of the layout and every simulation passed, and so did every fault run but two. The fault run of the scan simulation (``make sim-scan-fault``) failed, because its fault is written for the chain lengths of an earlier build and changed nothing in this chain list. The fault run of the netlist simulation (``make sim-netlist-rates-fault``) was stopped before it finished and gave no result.
+Of the project's own checks in ``make signoff``, every check of the layout, every simulation and every fault run passed (22 of 22). The fault run of the scan simulation (``make sim-scan-fault``) now fails on its fault as it must, with 358 wrong bits on ``ring2``, and the fault run of the netlist simulation (``make sim-netlist-rates-fault``) failed on its swapped ``ring_out_flit`` bits as it must.

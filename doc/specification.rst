@@ -126,7 +126,7 @@ The 350 ps insertion budget splits into 75 ps from the pin to the controller, 45
 .. list-table::
    :header-rows: 1
 
-   * - Clock arrival at SS, func (clean sign-off build, 5b61bd5)
+   * - Clock arrival at SS, func (release build, layout of 5afe395)
      - ``core_clk``
      - ``ring_clk``
      - Budget
@@ -139,16 +139,16 @@ The 350 ps insertion budget splits into 75 ps from the pin to the controller, 45
      - 111.5 ps
      - 120 ps
    * - Earliest sink
-     - 286.4 ps
-     - 263.9 ps
+     - 286.5 ps
+     - 264.4 ps
      -
    * - Latest sink (insertion delay)
-     - 336.2 ps
-     - 326.7 ps
+     - 335.8 ps
+     - 328.6 ps (estimate)
      - 350 ps
    * - Skew over every sink
-     - 49.8 ps
-     - 62.9 ps
+     - 49.3 ps
+     - 64.3 ps (estimate)
      - 80 ps
 
 

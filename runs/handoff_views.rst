@@ -154,3 +154,32 @@ The committed abstract and models were written again from the closure pass (layo
      - 336.2
 
 In 190 of its 235 rows the model figures equal the flat design's without derates, port loads and clock port driver, to 0.01 ps, as on the first pass. The other 45 compare the flat earliest clock-to-output with the model's only arc, which is the latest. The gap to the signed-off figures is the 5% and 10% derates, which the models leave out.
+
+Release build
+-------------
+
+The committed abstract and models were written again by ``make views`` from the release build's layout before its last slew ECO stage (commit c51b254). ``make signoff`` of the release build (layout of 5afe395) built the views once more from its final database, and ``signoff``'s ``rebuilt`` check held the committed files equal to that rebuild within its tolerance (10 of 10 items). A few figures of its ``compare.txt`` at SS in func mode, Liberty against flat in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Liberty
+     - Flat
+   * - ``prim_data[0]`` setup / hold
+     - -86.5 / 133.1
+     - -69.5 / 162.7
+   * - ``bin_data[0]`` clock-to-output, latest / earliest
+     - 433.7 / 433.7
+     - 463.2 / 395.8
+   * - ``ring_in_flit[0]`` setup / hold
+     - -63.2 / 111.6
+     - -46.4 / 141.0
+   * - ``ring_out_flit[223]`` clock-to-output, latest
+     - 444.0
+     - 473.8
+   * - ``core_clk`` insertion, latest sink
+     - 312.7
+     - 335.8
+
+In 189 of its 234 rows the model figures equal the flat design's without derates, port loads and clock port driver, to 0.01 ps. The other 45 compare the flat earliest clock-to-output with the model's only arc, which is the latest. The gap to the signed-off figures, 0.7 to 30.8 ps outside those 45 rows, is the 5% and 10% derates and the clock port driver, which the models leave out.

@@ -101,3 +101,26 @@ Closure pass
    credit_hungry FIGURE pass_cycles 4
 
 So the netlist that carries the reset change gives the three rates of the requirements at 1,000 per 1,000 cycles and the 4-cycle pass-through. Its deliberate fault was stopped before it ended in that run.
+
+Release build
+-------------
+
+Netlist: ``build/pbx/final.v`` of the release build (layout of 5afe395, RTL at bb16a08), 10,800,753 bytes, SHA-256 beginning ``a7d9fdf36992a6ea``. ``make signoff`` ran the target after the whole ``signoff`` run, and it passed::
+
+   verilator: built in 188 s
+   run: +test=workload
+   workload FIGURE prim_per_kcycle 1000
+   workload FIGURE bin_per_kcycle 1000
+   workload FIGURE ring_per_kcycle 1000
+   workload FIGURE pass_cycles 4
+   pass: +test=workload in 17 s
+   run: +test=credit_hungry
+   credit_hungry FIGURE pass_cycles 4
+   pass: +test=credit_hungry in 21 s
+   PASS: workload credit_hungry on build/pbx/final.v
+
+The target took 226 s. Its deliberate fault ran to the end in the same ``make signoff`` and failed as it must (202 s), with ``ring_per_kcycle`` down to 338::
+
+   BENCH FAIL 56.150 ns workload: pass-through flit 2864f99000000009 launched at ring cycle 53 is 2864fa9000000009 on ring_out
+   FAIL: 1 of the runs failed
+   netlist_ring_out_swapped: failed as it must

@@ -1,7 +1,7 @@
 Release build
 =============
 
-``make signoff SIGNOFF_ARGS=--record`` ran on 8 threads in a clean checkout of commit b90d318, which was then brought to commit c51b254 (the hand-off views of this build) and to commit 5afe395 (the last slew ECO stage). No later commit changes an input of the stages up to ``eco_slew``, so the layout is that of a clean checkout of 5afe395. The verdict of ``signoff`` is ``SIGNOFF PASS`` (29 checks passed, four with nothing to judge), every one of the 22 own checks and fault runs passed, and ``signoff run signoff/pbx.toml --release`` passed as well (30 passed). ``runs/signoff.csv`` holds the figures of this run.
+``make signoff SIGNOFF_ARGS=--record`` ran on 8 threads in a clean checkout of commit b90d318, which was then brought to commit c51b254 (the hand-off views of this build) and to commit 5afe395 (the last slew ECO stage). No later commit changes an input of the stages up to ``eco_slew``, so the layout is that of a clean checkout of 5afe395. The verdict of ``signoff`` is ``SIGNOFF PASS`` (29 checks passed, five with nothing to judge), every one of the 22 own checks and fault runs passed, and ``signoff run signoff/pbx.toml --release`` passed as well (30 passed). ``runs/signoff.csv`` holds the figures of this run.
 
 Course of the run
 -----------------
