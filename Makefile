@@ -47,6 +47,8 @@ LEFS    := $(foreach vt,$(VT_FLAVORS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$
 export DESIGN MAP_ENTRIES BUILD_DIR THREADS PLATFORM_DIR LIB_DIR TECH_LEF VT_FLAVORS MACRO_MASTERS
 export SYNTH_PERIOD_PS FLOP_VT ABC_VT_FLAVORS DONT_USE_CELLS SLVT_SHARE_MAX ABC_SCRIPT RTL_FILES RTL_INCLUDES
 export CORE_UTIL UTIL_BAND ASPECT_RATIO GROWTH_PCT CORE_MARGIN_UM MACRO_HALO_UM PIN_CHANNEL_UM PAIR_GAP_UM
+export SPARE_COLUMNS SPARE_CONTROLLER_OFFSET_UM SCAN_ENABLE_LEAF_LOADS SCAN_ENABLE_BRANCH_LOADS SCAN_ENABLE_LEAF_BUFFER \
+  SCAN_ENABLE_BRANCH_BUFFER SCAN_ENABLE_ROOT_BUFFER
 export INGEST_BAND_PCT MERGE_BAND_PCT RING_BAND_MIN_UM RING_PIN_PITCH_UM OCC_OFFSET_UM TAP_DISTANCE_UM TOP_ROUTING PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS
 export CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_PORT_BUFFER CTS_WIRE_LAYER MACRO_CLOCK_NEAR_UM LEAF_FEED_MAX_UM LEAF_FEED_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CORE_CHAINS RING_CHAINS
 export GRT_ADJUSTMENT SLEW_MARGIN_PCT FILL_CELLS FINAL_FROM CLOCK_PIN_SLEW_PS CLOCK_LEAF_SPAN_UM LAST_SLEW_MARGIN_PCT
@@ -195,7 +197,7 @@ SPEF       ?= $(BUILD_DIR)/final.spef
 CHECKS_DIR ?= build/checks
 CHECK_LEFS := --lef $(TECH_LEF) $(LEFS)
 
-.PHONY: check-layout-all check-chains check-clock-tree check-routed-layout check-slvt check-power-sources power-sources
+.PHONY: report-scan-enable check-layout-all check-chains check-clock-tree check-routed-layout check-slvt check-power-sources power-sources
 .PHONY: check-layout-faults check-chains-fault check-clock-tree-fault check-routed-layout-fault check-slvt-fault \
   check-power-sources-fault
 
@@ -222,6 +224,9 @@ check-chains-fault:
 	$(call expect_fault,chains_fault,FAIL  every flop on a chain of its clock's domain,\
 	  $(PYTHON) scripts/check_scan_chains.py --def tests/cases/chains_mixed_domain.def \
 	  --chains tests/cases/chains_mixed_domain.txt $(CHECK_LEFS) --core-chains 1 --ring-chains 1)
+	$(call expect_fault,chains_spare_fault,FAIL  no spare cell on a chain,\
+	  $(PYTHON) scripts/check_scan_chains.py --def tests/cases/chains_spare_stitched.def \
+	  --chains tests/cases/chains_spare_stitched.txt $(CHECK_LEFS) --core-chains 1 --ring-chains 1)
 
 # Clock budgets at SS
 INSERTION_MAX_PS ?= 350
@@ -243,6 +248,16 @@ check-clock-tree-fault:
 	$(call expect_fault,clock_tree_fault,FAIL  func core_clk,\
 	  $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_late_sink.txt --modes func \
 	  --insertion-max $(INSERTION_MAX_PS) --skew-max $(SKEW_MAX_PS) --macro-pins $(MACRO_CLOCK_PINS))
+
+# Scan enable tree from its port to every SE pin, at SS and FF
+report-scan-enable:
+	mkdir -p $(CHECKS_DIR)
+	for corner in ss ff; do \
+	  ODB=$(ODB) SPEF=$(SPEF) CORNER=$$corner THREADS=2 REPORT=$(CHECKS_DIR)/scan_enable_$$corner.txt \
+	    $(OPENROAD) -exit -no_init scripts/report_scan_enable.tcl > $(CHECKS_DIR)/scan_enable_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/scan_enable_$$corner.log; exit 1; }; \
+	  cat $(CHECKS_DIR)/scan_enable_$$corner.txt; \
+	done
 
 ASPECT_TOLERANCE_PCT ?= 1
 
@@ -443,6 +458,7 @@ signoff-function:
 # Whole sign-off from the sources: the layout to GDS, every signoff check, then the project's own
 # checks and their deliberate faults. It takes hours and runs outside CI.
 OWN_CHECKS ?= check-floorplan check-placed check-chains check-routed-layout check-slvt check-power-sources check-clock-tree \
+  report-scan-enable \
   check-abstract occ occ-netlist sim-reset sim-scan sim-netlist-rates \
   check-floorplan-fault check-placed-faults check-layout-faults check-abstract-fault occ-fault occ-netlist-fault \
   sim-reset-fault sim-scan-fault sim-netlist-rates-fault

@@ -24,8 +24,10 @@ switch $mode {
   shift {
     # Test mode pin is high while shifting
     set_case_analysis 1 [get_ports test_mode]
-    # Scan enable is high while shifting
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free and timed on scan_clk below, so that its tree to every SE
+    # pin has setup and hold checks. One scan_clk cycle is tighter than the four
+    # periods that a pattern waits after scan_en rises, and than the 10 ns before
+    # the trigger after it falls.
   }
 }
 

@@ -13,7 +13,9 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 UNCHAINED_REASONS = [
     (re.compile(r"^u_reset\."), "reset synchronizer"),
     (re.compile(r"^u_(core|ring)_occ\."), "clock controller"),
+    (re.compile(r"^spare_"), "spare"),
 ]
+SPARE = re.compile(r"^spare_")
 
 
 class Report:
@@ -111,8 +113,11 @@ def main():
                  % (counts["core"], counts["ring"], expected["core"], expected["ring"]))
 
     # Every scan flop on exactly one chain
-    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
+    spares = {name for name in components if SPARE.match(name)}
+    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")} - spares
     listed = collections.Counter(flop for chain in chains.values() for flop in chain["flops"])
+    chained_spares = sorted(spares & set(listed))
+    report.check(not chained_spares, "no spare cell on a chain (%d spares)" % len(spares), chained_spares)
     twice = sorted(flop for flop, count in listed.items() if count > 1)
     missing = sorted(scan_flops - set(listed))
     not_scan = sorted(set(listed) - scan_flops)
@@ -172,7 +177,7 @@ def main():
         if not SEQUENTIAL.match(master) or name in listed:
             continue
         reason = next((text for pattern, text in UNCHAINED_REASONS if pattern.match(name)), None)
-        if reason is None or master.startswith("SDF"):
+        if reason is None or (master.startswith("SDF") and reason != "spare"):
             unexplained.append("%s (%s)" % (name, master))
             continue
         reasons[reason] += 1
