@@ -197,7 +197,7 @@ SPEF       ?= $(BUILD_DIR)/final.spef
 CHECKS_DIR ?= build/checks
 CHECK_LEFS := --lef $(TECH_LEF) $(LEFS)
 
-.PHONY: report-scan-enable check-layout-all check-chains check-clock-tree check-routed-layout check-slvt check-power-sources power-sources
+.PHONY: picture report-scan-enable check-layout-all check-chains check-clock-tree check-routed-layout check-slvt check-power-sources power-sources
 .PHONY: check-layout-faults check-chains-fault check-clock-tree-fault check-routed-layout-fault check-slvt-fault \
   check-power-sources-fault
 
@@ -258,6 +258,22 @@ report-scan-enable:
 	    || { tail -20 $(CHECKS_DIR)/scan_enable_$$corner.log; exit 1; }; \
 	  cat $(CHECKS_DIR)/scan_enable_$$corner.txt; \
 	done
+
+# Layout picture of the final database with the spare groups and the ten worst setup paths of each mode
+PICTURE_WIDTH ?= 1000
+
+picture:
+	mkdir -p $(CHECKS_DIR)
+	for mode in func capture shift; do \
+	  ODB=$(ODB) SPEF=$(SPEF) MODE=$$mode COUNT=10 THREADS=2 REPORT=$(CHECKS_DIR)/worst_paths_$$mode.txt \
+	    $(OPENROAD) -exit -no_init scripts/worst_paths.tcl > $(CHECKS_DIR)/worst_paths_$$mode.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/worst_paths_$$mode.log; exit 1; }; \
+	done
+	cat $(CHECKS_DIR)/worst_paths_func.txt $(CHECKS_DIR)/worst_paths_capture.txt $(CHECKS_DIR)/worst_paths_shift.txt \
+	  > $(CHECKS_DIR)/worst_paths.txt
+	cut -d' ' -f1-3 $(CHECKS_DIR)/worst_paths.txt
+	$(PYTHON) scripts/plot_layout.py --def $(DEF) $(LEFS) --paths $(CHECKS_DIR)/worst_paths.txt \
+	  --width $(PICTURE_WIDTH) --out $(CHECKS_DIR)/final_paths.png
 
 ASPECT_TOLERANCE_PCT ?= 1
 

@@ -242,10 +242,11 @@ foreach target $targets {
   incr group
 }
 
-# Keep the resizer off the spares, once their supplies are connected
+# Keep the resizer off the spare gates, once their supplies are connected.
+# The spare flops stay free, because the tree builder moves their clock pins.
 connect_supplies
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
   }
 }

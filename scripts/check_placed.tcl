@@ -219,14 +219,22 @@ if {$part == "layout"} {
   foreach end $ends {
     lappend end_pins [get_property $end endpoint]
   }
+  # The spare flops' outputs are open on purpose, so a path ends there with nothing to check
   set open {}
+  set spare_ends 0
   foreach pin $end_pins {
-    if {[llength [get_property $pin clocks]] == 0} {
-      lappend open [get_full_name $pin]
+    if {[llength [get_property $pin clocks]] > 0} {
+      continue
     }
+    set name [get_full_name $pin]
+    if {[string match spare_* $name] && [get_property $pin direction] == "output"} {
+      incr spare_ends
+      continue
+    }
+    lappend open $name
   }
-  set clock_ends [expr {[llength $end_pins] - [llength $open]}]
-  verdict {$open == ""} "$mode: every data endpoint constrained for setup, $clock_ends clock pins aside[listed $open]"
+  set clock_ends [expr {[llength $end_pins] - [llength $open] - $spare_ends}]
+  verdict {$open == ""} "$mode: every data endpoint constrained for setup, $clock_ends clock pins and $spare_ends open spare outputs aside[listed $open]"
 }
 
 if {$failures > 0} {

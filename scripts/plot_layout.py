@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF as a PNG: flops coloured by unit, other cells grey, macros dark with their pin edge."""
+"""Draw a placed DEF as a PNG: flops coloured by unit, other cells grey, macros dark with their pin edge,
+spare cell groups outlined and, when given, the worst setup paths."""
 
 import argparse
 import re
@@ -25,6 +26,9 @@ CLOCK = (255, 255, 255)
 MACRO = (70, 70, 80)
 PIN_EDGE = (255, 120, 200)
 BACKGROUND = (20, 20, 28)
+SPARE = (255, 0, 255)
+PATH_COLOURS = {"func": (255, 255, 255), "capture": (255, 255, 255), "shift": (0, 255, 255)}
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
 
 
 def write_png(path, image):
@@ -41,12 +45,26 @@ def write_png(path, image):
         png.write(chunk(b"IEND", b""))
 
 
+def draw_line(image, segment, x0, y0, scale, height, colour):
+    """A line two pixels wide between two points in database units."""
+    ax, ay, bx, by = segment
+    start = ((ax - x0) * scale, height - 1 - (ay - y0) * scale)
+    end = ((bx - x0) * scale, height - 1 - (by - y0) * scale)
+    steps = int(max(abs(end[0] - start[0]), abs(end[1] - start[1]))) + 1
+    for step in range(steps + 1):
+        fraction = step / float(steps)
+        column = int(start[0] + (end[0] - start[0]) * fraction)
+        row = int(start[1] + (end[1] - start[1]) * fraction)
+        image[max(row, 0):max(row + 2, 0), max(column, 0):max(column + 2, 0)] = colour
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--paths", help="worst paths from scripts/worst_paths.tcl: mode, slack, endpoint, then x y in um")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -95,6 +113,43 @@ def main():
         paint(x, y, width, macro_height, MACRO)
         edge = x if entry["orient"] == "N" else x + int((width - 0.5) * units)
         paint(edge, y, 0.5, macro_height, PIN_EDGE)
+
+    # Spare groups, outlined
+    groups = {}
+    for name, entry in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if not match or entry["location"] is None:
+            continue
+        width, cell_height = sizes[entry["master"]]
+        x, y = entry["location"]
+        paint(x, y, width, cell_height, SPARE)
+        box = groups.setdefault(match.group(1), [x, y, x + width * units, y + cell_height * units])
+        box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + width * units), max(box[3], y + cell_height * units)]
+    margin = 1.0 * units
+    for left, bottom, right, top in groups.values():
+        for edge in ((left - margin, bottom - margin, right + margin, bottom - margin),
+                     (left - margin, top + margin, right + margin, top + margin),
+                     (left - margin, bottom - margin, left - margin, top + margin),
+                     (right + margin, bottom - margin, right + margin, top + margin)):
+            draw_line(image, edge, x0, y0, scale, height, SPARE)
+    if groups:
+        print("spare groups drawn: %d" % len(groups))
+
+    # Worst setup paths, pin to pin
+    if args.paths:
+        count = 0
+        with open(args.paths) as listing:
+            for line in listing:
+                fields = line.split()
+                if len(fields) < 7 or len(fields) % 2 == 0:
+                    raise SystemExit("%s: cannot read %r" % (args.paths, line.strip()))
+                mode = fields[0]
+                points = [(float(fields[index]) * units, float(fields[index + 1]) * units)
+                          for index in range(3, len(fields), 2)]
+                for start, end in zip(points, points[1:]):
+                    draw_line(image, start + end, x0, y0, scale, height, PATH_COLOURS.get(mode, (255, 255, 0)))
+                count += 1
+        print("paths drawn: %d" % count)
 
     write_png(args.out, image)
     print("wrote " + args.out)
