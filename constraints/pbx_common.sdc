@@ -154,3 +154,11 @@ foreach capture $crossing_clocks {
     set_false_path -hold -from [get_clocks $launch] -to $stages
   }
 }
+
+# scan_en is timed on scan_clk while shifting and also enters both controllers'
+# synchronizers on their PLL clocks. The tester may change it 4 ns after a scan_clk
+# edge, so that bound is the input delay and one ring period.
+if {$mode == "shift"} {
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] \
+    -to [get_pins {u_core_occ.u_scan_en_sync.first_stage*/D u_ring_occ.u_scan_en_sync.first_stage*/D}]
+}
