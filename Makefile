@@ -474,10 +474,9 @@ signoff-function:
 # Whole sign-off from the sources: the layout to GDS, every signoff check, then the project's own
 # checks and their deliberate faults. It takes hours and runs outside CI.
 OWN_CHECKS ?= check-floorplan check-placed check-chains check-routed-layout check-slvt check-power-sources check-clock-tree \
-  report-scan-enable \
-  check-abstract occ occ-netlist sim-reset sim-scan sim-netlist-rates \
-  check-floorplan-fault check-placed-faults check-layout-faults check-abstract-fault occ-fault occ-netlist-fault \
-  sim-reset-fault sim-scan-fault sim-netlist-rates-fault
+  report-scan-enable check-abstract check-views occ occ-netlist sim-reset sim-scan sim-netlist-rates \
+  check-floorplan-fault check-placed-faults check-layout-faults check-abstract-fault check-views-fault occ-fault \
+  occ-netlist-fault sim-reset-fault sim-scan-fault sim-netlist-rates-fault
 
 .PHONY: signoff
 signoff:
@@ -502,13 +501,13 @@ VIEWS_CORNERS := ss tt ff
 VIEWS_JOBS    ?= 2
 VIEWS_THREADS ?= 2
 VIEWS_LOAD_FF ?= 4
-VIEWS_PORTS   ?= prim_valid prim_data[0] prim_data[185] bin_valid bin_data[0] bin_data[191] \
-  ring_in_flit[0] ring_in_flit[223] ring_out_flit[0] ring_out_flit[223]
+# The 5% OCV of constraints/pbx_common.sdc, on the change of an output arc away from the flat load
+VIEWS_OCV     ?= 0.05
 VIEWS_SESSIONS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 VIEWS_RUN     := $(OPENROAD) -exit -no_init flow/views.tcl
 CHECK_ABSTRACT := PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) $(OPENROAD) -exit -no_init scripts/check_abstract.tcl
 
-.PHONY: views views-update check-abstract check-abstract-fault
+.PHONY: views views-update check-abstract check-abstract-fault check-views check-views-fault
 
 # Typical corner of the cells. The register files have one typical view, which every corner uses.
 $(BUILD_DIR)/lib/tt/.done:
@@ -528,7 +527,7 @@ views: $(BUILD_DIR)/lib/.done $(BUILD_DIR)/lib/tt/.done
 	done
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
-	export VIEWS_DIR=$(VIEWS_DIR) VIEWS_PORTS="$(VIEWS_PORTS)" THREADS=$(VIEWS_THREADS); \
+	export VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS); \
 	start=$$(date +%s); \
 	echo "views: abstract and netlist with supplies"; \
 	VIEWS_PASS=abstract $(VIEWS_RUN) > $(VIEWS_DIR)/logs/abstract.log 2>&1 \
@@ -544,6 +543,12 @@ views: $(BUILD_DIR)/lib/.done $(BUILD_DIR)/lib/tt/.done
 	ABSTRACT=$(VIEWS_DIR)/pbx.lef MACRO=$(DESIGN) $(CHECK_ABSTRACT) > $(VIEWS_DIR)/logs/check_abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/check_abstract.log; exit 1; }
 	grep "check_abstract: PASS" $(VIEWS_DIR)/logs/check_abstract.log
+	for session in $(VIEWS_SESSIONS); do \
+	  $(PYTHON) scripts/bound_views.py --raw $(VIEWS_DIR)/work/$$session/model.lib \
+	    --figures $(VIEWS_DIR)/work/$$session/flat.txt $(VIEWS_DIR)/work/$$session/pin.txt \
+	    --mode $${session%_*} --corner $${session#*_} --load $(VIEWS_LOAD_FF) --ocv $(VIEWS_OCV) \
+	    --late $(VIEWS_DIR)/pbx_$${session}_late.lib --early $(VIEWS_DIR)/pbx_$${session}_early.lib || exit 1; \
+	done
 	$(PYTHON) scripts/compare_views.py --views $(VIEWS_DIR) --sessions $(VIEWS_SESSIONS) --load $(VIEWS_LOAD_FF) \
 	  --out $(VIEWS_DIR)/compare.txt
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/pbx_ss.spef
@@ -557,7 +562,8 @@ views: $(BUILD_DIR)/lib/.done $(BUILD_DIR)/lib/tt/.done
 views-update: views
 	mkdir -p views
 	rm -f views/pbx.lef views/pbx_*.lib
-	cp $(VIEWS_DIR)/pbx.lef $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/pbx_$(session).lib) views/
+	cp $(VIEWS_DIR)/pbx.lef $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/pbx_$(session)_late.lib \
+	  $(VIEWS_DIR)/pbx_$(session)_early.lib) views/
 	git status --short views
 
 check-abstract:
@@ -567,3 +573,19 @@ check-abstract:
 check-abstract-fault:
 	$(call expect_fault,abstract_fault,No access point for u_block/a ,\
 	  ABSTRACT=tests/cases/abstract_crowded_pin.lef MACRO=crowded $(CHECK_ABSTRACT))
+
+# Every port of the built models against the flat timing, in each mode and at each corner
+check-views:
+	mkdir -p $(CHECKS_DIR)/views
+	$(PYTHON) scripts/compare_views.py --views $(VIEWS_DIR) --work $(CHECKS_DIR)/views --sessions $(VIEWS_SESSIONS) \
+	  --load $(VIEWS_LOAD_FF) --out $(CHECKS_DIR)/views/compare.txt
+
+# The comparison must fail on an early model whose bin_valid arc comes later than the flat timing
+check-views-fault:
+	mkdir -p $(CHECKS_DIR)/views_fault
+	cp $(VIEWS_DIR)/pbx_func_ss_late.lib $(CHECKS_DIR)/views_fault/
+	sed -f tests/cases/views_early_bin_valid_late.sed $(VIEWS_DIR)/pbx_func_ss_early.lib \
+	  > $(CHECKS_DIR)/views_fault/pbx_func_ss_early.lib
+	$(call expect_fault,views_fault,FAIL  func_ss bin_valid output_min core_clk rise/rise: model 900.000 ps and 900.000 ps at the top,\
+	  $(PYTHON) scripts/compare_views.py --views $(VIEWS_DIR) --libs $(CHECKS_DIR)/views_fault \
+	  --work $(CHECKS_DIR)/views_fault --sessions func_ss --load $(VIEWS_LOAD_FF) --out $(CHECKS_DIR)/views_fault/compare.txt)

@@ -370,6 +370,43 @@ Routing layers
 
 The block uses every layer from M1 to M9, so keep your own wiring off the block and connect to it only at its pins and its M9 straps.
 
+Timing models
+-------------
+
+Each mode has a late and an early Liberty model of ``pbx`` at each corner (``views/pbx_MODE_CORNER_late.lib`` and ``views/pbx_MODE_CORNER_early.lib``). Read the pair of the mode and corner that you time, the late model with ``read_liberty -max`` and the early one with ``read_liberty -min``, and time the top level with propagated clocks. The two models carry the same setup, hold and clock tree arcs. Only their clock-to-output arcs differ, the late model giving the latest arrival at each output and the early model the earliest, so your hold checks on paths from the block's outputs use the early model.
+
+The models bound the block's timing as ``signoff`` times it, with the 5% OCV derate, the 10% derate of the register files, the extracted SPEF and propagated clocks, one corner at a time. Every figure counts from the clock edge at the block's clock pin and includes the block's own tree. At every one of the 935 signal pins a setup or hold requirement is no smaller than the flat one, a latest clock-to-output no earlier and an earliest one no later than the flat arrival, with 4 fF on each output. Each arc also bounds the same timing without the driving cell that the constraints put on the clock ports, so the arcs stay bounds when your clock driver takes its place. ``make views`` compares both models with the flat timing at every port, from the Liberty text and from OpenSTA at a stand-in top level that reads the pair with ``-max`` and ``-min``, and fails on any arc that is kinder.
+
+.. list-table:: Smallest margin of the models over the flat timing at any port, ps, ``make views`` on the release build (layout of 5afe395)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup requirement
+     - +5.7
+     - +3.8
+     - +2.6
+   * - Hold requirement
+     - +0.001
+     - +0.001
+     - +0.001
+   * - Latest clock-to-output
+     - +0.002
+     - +0.002
+     - +0.002
+   * - Earliest clock-to-output
+     - +5.7
+     - +3.8
+     - +2.6
+
+The table holds the smallest margin over the three modes. The hold requirements equal the signed-off timing, rounded outward by 1 fs, and the latest clock-to-output lies at most 0.5 ps above it. The setup requirements and the earliest clock-to-output come from the timing without the clock port driver, which is that much stricter.
+
+``core_rst_n``, ``ring_rst_n``, ``scan_trigger`` and ``die_id`` carry setup arcs that hold their data delay and setup time without the clock insertion, as the 888 ps bound counts them. Time them at the top with ``set_max_delay 888 -ignore_clock_latency`` and ``set_false_path -hold``, as the block does, and OpenSTA takes the arc as the check margin. The 85 reserved ``prim_data`` bits have no arcs, nor have ``test_mode`` and, outside shift, ``scan_en``, which the constraints hold by case analysis. In the shift models ``scan_en`` is timed on ``scan_clk`` like the other shift inputs.
+
+You add at the top your clock drivers and trees up to the clock pins, the load on each output, the driver of each data input (the requirements hold for the ``BUFx4_ASAP7_75t_R`` edge of the constraints), and the OCV and clock uncertainty of your own paths. The models hold none of the block's clock uncertainty. An output arc is indexed by the whole load of its net, the pin's own capacitance plus yours, and it was compared with the flat timing at 4 fF outside only. ``views/README.rst`` gives the arcs, the rules for each kind of port and the comparison in full.
+
 Hand-off files
 --------------
 
@@ -393,7 +430,7 @@ Hand-off files
      - ``build/pbx/views/``
      - ``make views``
      - ``views/``
-   * - Liberty timing models, func, shift and capture at SS, TT and FF
+   * - Liberty timing models, late and early, func, shift and capture at SS, TT and FF
      - ``build/pbx/views/``
      - ``make views``
      - ``views/``
@@ -424,7 +461,7 @@ Hand-off files
 
 The committed mode files take ``at_mean_arrival`` from the ``signoff`` installation (``/opt/signoff/sdc.tcl``).
 
-``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files are those of the release build (layout of 5afe395), and ``signoff``'s ``rebuilt`` check held them equal to its own rebuild (10 of 10 items). The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
+``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files were written by ``make views-update`` from the release build's layout (layout of 5afe395, ``runs/handoff_views.rst``). The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
 
 Open items
 ----------

@@ -40,86 +40,169 @@ stage_note "views: $pass session, $mode mode at [string toupper $corner]"
 load_stage final
 set ::clock_tree_built 1
 
-# Worst setup and hold requirement of an input, from the clock port, as write_timing_model counts it
+proc ps {seconds} {
+  return [format %.5f [sta::time_sta_ui $seconds]]
+}
+
+proc edge_name {mark} {
+  return [expr {$mark == "^" ? "rise" : "fall"}]
+}
+
+# Worst requirement of an input per check, capture clock edge and data edge, counted
+# from the clock edge at the block's clock pin. Ports whose fanout reaches no
+# register or output, and ports held by case analysis, are listed with the reason.
 proc input_figures {port channel} {
-  foreach check {setup hold} delay {max min} {
-    set worst ""
-    foreach end [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 100000 \
-        -endpoint_path_count 4 -unique_paths_to_endpoint] {
-      if {![$end is_check]} {
+  set pin [sta::get_port_pin $port]
+  set name [get_full_name $port]
+  set constant [sta::pin_case_logic_value $pin]
+  if {$constant == "0" || $constant == "1"} {
+    puts $channel "untimed $name - - - constant_$constant"
+    return
+  }
+  set ends [sta::find_fanout_pins [list $pin] 1 1 0 0 0 0]
+  if {$ends == ""} {
+    puts $channel "untimed $name - - - unloaded"
+    return
+  }
+  set worst [dict create]
+  foreach rf {rise fall} {
+    foreach end [find_timing_paths -${rf}_from $port -to $ends -path_delay min_max -group_path_count 1000000 \
+        -endpoint_path_count 4] {
+      if {[$end is_unconstrained]} {
         continue
+      }
+      if {[$end is_output_delay]} {
+        error "$name: combinational path to [get_full_name [[$end path] pin]], which the models do not hold"
       }
       set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-      if {$check == "setup"} {
-        set value [expr {$data - [$end target_clk_delay] + [$end margin]}]
+      set clock [get_name [$end target_clk]]
+      set edge [[$end target_clk_edge] transition]
+      set margin [$end margin]
+      # A bound set with -ignore_clock_latency counts no clock insertion, so the
+      # figure is the data delay and the register's setup time
+      if {[$end is_path_delay]} {
+        if {[$end min_max] != "max"} {
+          error "$name: minimum delay bound, which the models do not hold"
+        }
+        set figure bound
+        set value [expr {$data + $margin}]
+      } elseif {[$end min_max] == "max"} {
+        set figure [expr {[$end check_role] == "recovery" ? "recovery" : "setup"}]
+        set value [expr {$data - [$end target_clk_delay] + $margin}]
       } else {
-        set value [expr {[$end target_clk_delay] - $data + [$end margin]}]
+        set figure [expr {[$end check_role] == "removal" ? "removal" : "hold"}]
+        set value [expr {[$end target_clk_delay] - $data + $margin}]
       }
-      set clock [get_name [get_property $end endpoint_clock]]
-      if {$worst == "" || $value > [lindex $worst 1]} {
-        set worst [list $clock $value]
+      set key [list $figure $clock [edge_name $edge] $rf]
+      if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+        dict set worst $key $value
       }
     }
-    if {$worst == ""} {
-      error "$port: no $check check"
-    }
-    puts $channel [format "%-9s %-18s %-9s %.3f" $check $port [lindex $worst 0] [sta::time_sta_ui [lindex $worst 1]]]
+  }
+  if {[dict size $worst] == 0} {
+    puts $channel "untimed $name - - - blocked"
+    return
+  }
+  dict for {key value} $worst {
+    lassign $key figure clock edge rf
+    puts $channel "$figure $name $clock $edge $rf [ps $value]"
   }
 }
 
-# Latest and earliest clock-to-output of an output, from the clock port
+# Latest and earliest arrival at an output per launching clock edge and output
+# edge, counted from the clock edge at the block's clock pin
 proc output_figures {port channel} {
-  foreach figure {output_max output_min} delay {max min} {
-    set worst ""
-    foreach end [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 100000 \
-        -endpoint_path_count 4] {
-      if {![$end is_output_delay]} {
-        continue
-      }
-      # Count from the launching edge, which the path's tag names
-      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] all clock mark]} {
-        error "$port: no launching clock in the path tag"
-      }
-      set edge [[sta::find_clock $clock] time [expr {$mark == "^" ? "rise" : "fall"}]]
-      set value [expr {[$end data_arrival_time] - $edge}]
-      if {$worst == "" || ($delay == "max" && $value > [lindex $worst 1])
-          || ($delay == "min" && $value < [lindex $worst 1])} {
-        set worst [list $clock $value]
+  set pin [sta::get_port_pin $port]
+  set name [get_full_name $port]
+  set latest [dict create]
+  set earliest [dict create]
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set tag [$path tag]
+          if {[string match "*(clock *" $tag] || ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } $tag all clock mark]} {
+            continue
+          }
+          set edge [edge_name $mark]
+          set value [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+          set key [list $clock $edge $rf]
+          if {$side == "max"} {
+            if {![dict exists $latest $key] || $value > [dict get $latest $key]} {
+              dict set latest $key $value
+            }
+          } elseif {![dict exists $earliest $key] || $value < [dict get $earliest $key]} {
+            dict set earliest $key $value
+          }
+        }
+        $paths finish
       }
     }
-    if {$worst == ""} {
-      error "$port: no clocked path to the output"
+  }
+  if {[dict size $latest] == 0 && [dict size $earliest] == 0} {
+    set constant [sta::pin_sim_logic_value $pin]
+    set reason [expr {$constant == "0" || $constant == "1" ? "constant_$constant" : "unclocked"}]
+    puts $channel "untimed $name - - - $reason"
+    return
+  }
+  foreach figure {output_max output_min} values [list $latest $earliest] {
+    dict for {key value} $values {
+      lassign $key clock edge rf
+      puts $channel "$figure $name $clock $edge $rf [ps $value]"
     }
-    puts $channel [format "%-9s %-18s %-9s %.3f" $figure $port [lindex $worst 0] [sta::time_sta_ui [lindex $worst 1]]]
   }
 }
 
-# Earliest and latest arrival of each clock's rising edge at its sinks
-proc insertion_figures {channel} {
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    sta::redirect_string_begin
-    report_clock_latency -clock $clock -include_internal_latency -digits 3
-    set text [sta::redirect_string_end]
-    if {![regexp {rise -> rise\n.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n} $text all earliest latest]} {
-      error "$name: no rise latency in report_clock_latency"
+# Earliest and latest arrival of each clock edge at its sinks
+proc insertion_figures {clock port channel} {
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock -include_internal_latency -digits 5
+  set text [sta::redirect_string_end]
+  set found 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line all source]} {
+      continue
     }
-    puts $channel [format "%-9s %-18s %-9s %.3f" insertion_min $name $name $earliest]
-    puts $channel [format "%-9s %-18s %-9s %.3f" insertion_max $name $name $latest]
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line all earliest latest]} {
+      puts $channel "insertion_min $port [get_name $clock] $source $source [format %.5f $earliest]"
+      puts $channel "insertion_max $port [get_name $clock] $source $source [format %.5f $latest]"
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "[get_name $clock]: no latency in report_clock_latency"
   }
 }
 
+# Write the figures of every port of the block
 proc write_figures {file} {
+  set start [clock seconds]
   set channel [open $file w]
-  foreach port $::env(VIEWS_PORTS) {
-    if {[get_property [get_ports $port] direction] == "input"} {
-      input_figures $port $channel
-    } else {
-      output_figures $port $channel
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      insertion_figures $clock [get_full_name $port] $channel
+      lappend clock_ports [get_full_name $port]
     }
   }
-  insertion_figures $channel
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [lsort -dictionary [lmap object [get_ports *] {get_full_name $object}]] {
+    if {$port in $clock_ports || [[$block findBTerm $port] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set object [get_ports $port]
+    if {[get_property $object direction] == "input"} {
+      input_figures $object $channel
+    } else {
+      output_figures $object $channel
+    }
+    incr count
+  }
   close $channel
+  stage_note "views: figures of $count ports and [llength $clock_ports] clock ports in [expr {[clock seconds] - $start}] s"
 }
 
 # Flat timing as signed off, and the mode's constraints for integration
@@ -135,8 +218,9 @@ if {$pass == "flat"} {
   exit
 }
 
-# Take the driving cell off the clock ports, because write_timing_model counts
-# its delay into every arc, and the clock's driver at the top replaces it
+# Take the driving cell off the clock ports. The figures then count from the
+# clock pin itself, where the clock driver at the top takes over, and
+# write_timing_model would count the driver's delay into every arc.
 file copy -force constraints/pbx_$mode.sdc $session/pbx_$mode.sdc
 set channel [open constraints/pbx_common.sdc]
 set constraints [read $channel]
@@ -151,33 +235,27 @@ close $channel
 read_sdc $session/pbx_$mode.sdc
 stage_parasitics final
 
+# Time the block with derates and loads before write_timing_model sets them aside
+write_figures $session/pin.txt
+
+# Write the pins and load tables, which scripts/bound_views.py fills with the figures
 set library pbx_${mode}_$corner
-write_timing_model -library_name $library -cell_name pbx $session/$library.lib
+write_timing_model -library_name $library -cell_name pbx $session/model.lib
 stage_note "views: timing model written"
 
-# Time the flat design as write_timing_model sees it, without derates and port loads
-unset_timing_derate
-set_load 0 [all_outputs]
-write_figures $session/model.txt
-
-# Give the model the outline area and a header
+# Give the model the outline area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [format %.4f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
-set channel [open $session/$library.lib]
+set channel [open $session/model.lib]
 set model [read $channel]
 close $channel
 # The writer sums the cell areas and leaves out the semicolon
 if {[regsub -line {^(\s*area :) [0-9.eE+-]+\s*;?\s*$} $model "\\1 $area ;" model] != 1} {
   error "$library: no area line in the model"
 }
-set channel [open $views/$library.lib w]
-puts $channel "/*"
-puts $channel " * pbx timing model, $mode mode, [string toupper $corner] corner"
-puts $channel " * Generated file, do not edit: make views writes it with flow/views.tcl,"
-puts $channel " * and make views-update copies it into views/."
-puts $channel " */"
+set channel [open $session/model.lib w]
 puts -nonewline $channel $model
 close $channel
 stage_note "views: model session done"
