@@ -6,7 +6,7 @@ source flow/common.tcl
 # 315.7 ps on eco.spef and 320.6 ps after the split pass, against 320. This
 # stage reads the slew ECO's last extraction, buffers every net within
 # LAST_SLEW_MARGIN_PCT of its slew or capacitance limit, and routes only the
-# nets that changed.
+# nets that changed. It also repairs setup and hold once more on that extraction.
 stage_note "eco_last: reading eco_slew"
 load_stage eco_slew
 set ::clock_tree_built 1
@@ -43,6 +43,13 @@ stage_note "eco_last: repair_design"
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(LAST_SLEW_MARGIN_PCT) -cap_margin $::env(LAST_SLEW_MARGIN_PCT) -verbose
+
+# Repair setup, then functional hold again. The slew ECO repairs hold only, and
+# the ECO's full route can leave paths a few ps short of its own repair: four
+# RING paths read -3.5 ps on eco.spef of release 1.1.
+stage_note "eco_last: repair_timing"
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
