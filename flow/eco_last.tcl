@@ -42,7 +42,12 @@ foreach net [$block getNets] {
 stage_note "eco_last: repair_design"
 remove_fillers
 global_route -start_incremental
+# Free the mode pins for this repair, because the resizer leaves a net with a
+# constant alone, and the scan enable tree switches in shift only: 19 of its
+# leaves read up to 364.6 ps at their outputs on eco.spef of release 1.1.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $::env(LAST_SLEW_MARGIN_PCT) -cap_margin $::env(LAST_SLEW_MARGIN_PCT) -verbose
+read_mode func
 
 # Repair setup, then functional hold again. The slew ECO repairs hold only, and
 # the ECO's full route can leave paths a few ps short of its own repair: four
