@@ -80,7 +80,20 @@ proc unroute_touched {} {
 proc route_and_extract {name} {
   global reports out
   stage_note "eco_slew: detailed_route"
-  detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $out/${name}_maze.log -or_seed 1 -verbose 1
+  # Route every signal net again from its guides when the incremental route stops
+  # on a pin without an access point (DRT-1231). On release 1.1 the split pass
+  # stopped so on an SE pin next to its new cells, on a net that it had not touched.
+  if {[catch {detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $out/${name}_maze.log \
+      -or_seed 1 -verbose 1} message]} {
+    puts "incremental detailed route stopped: $message"
+    stage_note "eco_slew: detailed_route of every signal net"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $out/${name}_maze.log -or_seed 1 -verbose 1
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement
   connect_supplies
