@@ -271,6 +271,9 @@ Flops off the chains
    * - Reset synchronizers (``u_reset``)
      - 8
      - They carry ``core_rst_n`` and ``ring_rst_n`` into both domains and must keep doing so in every mode.
+   * - Spare flops (``spare_*``: 80 ``SDFHx1``, 40 ``DFFHQNx1``, 40 ``DFFASRHQNx1``)
+     - 160
+     - spare. They hold no state of the design, and their inputs other than the clock are tied and their outputs open, so that a metal-only change can take them (``flow/README.rst``).
 
 The register files (21 macros) have no scan access either. Faults inside the controllers and the reset synchronizers are not reached through the chains. The controller simulation below covers the controllers' function, and the testbench's ``scan`` run checks that both trees are clocked in shift and capture.
 
@@ -350,8 +353,8 @@ Capture timing
      - bounded to 888 ps, no hold check
      - asynchronous or static inputs
    * - ``test_mode`` and ``scan_en``
-     - not timed, held by case analysis
-     - static within each mode
+     - not timed, held at 1 and 0 by case analysis
+     - static within capture. ``scan_en`` is timed in shift (below).
    * - ``scan_clk`` through the scan gate
      - disabled
      - The scan gate is shut outside shift.
@@ -366,11 +369,48 @@ Capture timing
    * - Worst hold slack, FF
      - +10.0 ps at a scan input (``SI``), +10.2 ps at a register-file input (estimate)
 
-Three consequences for pattern generation follow from the table.
+Two consequences for pattern generation follow from the table.
 
 - The first stages of the synchronizers capture from the other domain with no defined phase. In the release build 114 of them are on chains, 57 in each domain. Treat them as unknown after the first capture pulse, and their second stages as unknown after the second.
 - The register files are not scanned and are written and read at speed. Treat their read data as unknown unless the pattern writes the word earlier in the same pair.
-- ``scan_en`` is a constant in every mode's constraints, so no run times its net to the 10,279 ``SE`` pins. It has at least 10 PLL cycles before a trigger and 4 more before the first pulse, and at least two ``scan_clk`` periods before the first shift pulse.
+
+Scan enable
+-----------
+
+``scan_en`` reaches the 10,279 ``SE`` pins through a buffer tree that the place stage plans from the placement (``flow/README.rst``). It enters at its pin in the middle of the south edge through the port buffer, which also drives the two controllers' ``scan_en`` inputs and one root buffer. The root drives the branch buffers, each branch up to 16 leaf buffers, and each leaf up to 32 ``SE`` pins of nearby flops, cut by bisection of the placement.
+
+The shift constraints leave ``scan_en`` free and give it the input delay of every shift input (0 to 4 ns after the mean ``scan_clk`` arrival at the port registers). Every path from the pin to an ``SE`` pin therefore has a setup check within one ``scan_clk`` period and a hold check at the same edge, at SS, TT and FF, in ``signoff``'s shift timing. That is a tighter bound than the test sequence needs: after ``scan_en`` rises a pattern waits 4 ``scan_clk`` periods before the first shift edge, and after it falls 10 ns before ``scan_trigger`` and 3 more PLL cycles before the first capture pulse. Capture and func hold ``scan_en`` at 0 by case analysis, as the mode demands. ``signoff``'s electrical check judges the slew at every ``SE`` pin against the Liberty limit of 320 ps, since the pins are no longer constant in shift.
+
+.. list-table:: Scan enable tree, ``make report-scan-enable`` (``scripts/report_scan_enable.tcl``) in shift mode
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0 layout (``final.spef``), read with the shift constraints of release 1.1
+     - Release 1.1 build, ECO stage (``eco.odb``, ``eco.spef``)
+   * - ``SE`` pins reached
+     - 10,279
+     - 10,279
+   * - Structure
+     - 17 levels, 200 buffers, built by ``repair_design``
+     - 4 levels: port buffer, root, 21 branches, 322 leaves (345 buffers)
+   * - Latest arrival from the pin, SS
+     - 1,703.3 ps
+     - 649.8 ps
+   * - Earliest arrival from the pin, FF
+     - 21.7 ps
+     - 231.0 ps
+   * - Worst slew at an ``SE`` pin, SS (limit 320 ps)
+     - 249.0 ps
+     - 381.5 ps
+   * - Worst setup slack, SS
+     - +3,978.0 ps
+     - +5,028.5 ps
+   * - Worst hold slack, FF
+     - -21.1 ps
+     - +194.1 ps
+
+The release 1.0 net would have failed hold at FF under the timed shift constraints. On the ECO stage of the release 1.1 build the leaves (``BUFx2_ASAP7_75t_R`` with 32 loads) are too weak: 19 of them break the slew limit, because the functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone. ``eco_last`` now repairs those nets with ``scan_en`` freed. The figures of the finished release 1.1 layout are not yet recorded, because that build had not reached ``final`` (``runs/release_1_1.rst``).
 
 Controller simulation
 ---------------------

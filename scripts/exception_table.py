@@ -52,15 +52,24 @@ def main():
             name = Path(path).name
             if name not in sdc_lines:
                 sdc_lines[name] = Path(path).read_text().splitlines()
-            reason = reason_above(sdc_lines[name], int(number))
+
+            # Take the comment above the exception, or above the block that holds it
+            reason = ""
+            in_loop = False
+            for site in sites:
+                site_path, site_number = site.rsplit(":", 1)
+                lines = sdc_lines.setdefault(Path(site_path).name, Path(site_path).read_text().splitlines())
+                if site != sites[0] and lines[int(site_number) - 1].lstrip().startswith("foreach"):
+                    in_loop = True
+                reason = reason or reason_above(lines, int(site_number))
             if not reason:
-                print("error: %s:%s has no comment above it" % (name, number), file=sys.stderr)
+                print("error: %s:%s has no comment above it or its block" % (name, number), file=sys.stderr)
                 return 1
             key = (command, fields[2])
             occurrence = seen.get(key, 0)
             seen[key] = occurrence + 1
             paths = ""
-            if len(sites) > 1:
+            if in_loop:
                 pairs = [(launch, capture) for capture in CROSSING_CLOCKS for launch in CROSSING_CLOCKS
                          if launch != capture]
                 if occurrence >= len(pairs):
