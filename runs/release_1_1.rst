@@ -67,6 +67,13 @@ Sign-off
 
 No ``signoff`` run of the routed layout of this build has ended. ``signoff run signoff/pbx.toml --early`` on its placed database passed ``lock``, ``placement``, ``exceptions``, ``constrained`` and ``sdc``.
 
+Worst paths at the ECO stage
+----------------------------
+
+.. image:: release_1_1_eco.png
+
+``make picture`` drew the routed ECO stage of this build (``eco.odb``, ``eco.spef``, SS): the 40 spare groups outlined in magenta, and the ten worst setup paths of func and capture in white and of shift in cyan, pin to pin. func and capture give the same ten paths, the bucket reads of ``g_bucket[2]`` into the sender's prefetch (``u_ring.u_sender.g_bucket[2].u_prefetch.keep_data[415]`` at -3.5 ps, then -2.6 and -1.9 ps), which run along the south edge of the bucket row. In shift the ten worst are the ``die_id`` bounds into the same registers (+13.1 to +19.0 ps). This is the layout before the slew ECO and ``eco_last``, not the final one.
+
 Timing exceptions
 -----------------
 

@@ -22,8 +22,8 @@ if {[llength $ends] == 0} {
 }
 # The count applies to each path group, so keep the worst of all groups
 foreach end [lrange $ends 0 [expr {$::env(COUNT) - 1}]] {
-  # Draw the data path alone, from its startpoint
-  set pins [[$end path] pins]
+  # Draw the data path alone, from its startpoint. The timer lists the pins from the end.
+  set pins [lreverse [[$end path] pins]]
   set start [lsearch -exact $pins [get_property $end startpoint]]
   if {$start < 0} {
     error "[get_full_name [$end pin]]: the startpoint is not on the path"
