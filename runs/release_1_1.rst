@@ -1,7 +1,7 @@
 Release 1.1 build
 =================
 
-Release 1.1 adds three things to the layout of release 1.0 and leaves the RTL as it was: 40 groups of spare cells for metal-only changes, a planned scan enable tree that the shift constraints now time, and timing models that bound the signed-off flat timing at every port. ``make signoff SIGNOFF_ARGS=--record`` ran on 8 threads in a clean checkout of commit 2bd3080. The run stopped in the slew ECO and was continued after three fixes of the ECO stages, each at a commit whose inputs to the earlier stages are unchanged. When this record was written the continued run was in the slew ECO, so the build has no sign-off verdict yet and release 1.1 is not signed off.
+Release 1.1 adds three things to the layout of release 1.0 and leaves the RTL as it was: 40 groups of spare cells for metal-only changes, a planned scan enable tree that the shift constraints now time, and timing models that bound the signed-off flat timing at every port. ``make signoff SIGNOFF_ARGS=--record`` ran on 8 threads in a clean checkout of commit 2bd3080. The run stopped in the slew ECO and was continued after three fixes of the ECO stages, each at a commit whose inputs to the earlier stages are unchanged. When this record was written the continued run was in the slew ECO's func pass, so the build has no final layout and no sign-off verdict, and release 1.1 is not signed off.
 
 Course of the run
 -----------------
@@ -21,7 +21,9 @@ No later stage repaired setup, so ``eco_last`` now repairs setup at SS and funct
 
    [ERROR DRT-1231] Pin u_ingest.stage2_entry\[142\]$_DFF_P_/SE does not have access point
 
-That net had not been touched by the pass. As in the ECO stage, the split pass now routes every signal net from its guides, and the later passes fall back to that when their incremental route stops so (commits ac6340c and 30d166e). The clean checkout was brought to commit 30d166e, and ``make signoff`` was started again from the split pass.
+That net had not been touched by the pass. As in the ECO stage, the split pass now routes every signal net from its guides, and the later passes fall back to that when their incremental route stops so (commits ac6340c and 30d166e). The clean checkout was brought to commit 30d166e, and ``make signoff`` was started again from the split pass. That pass routed with 0 violations. The shift pass read the scan enable tree over the slew limit in 30 places, the root net worst (454.0 ps at the branch inputs), because no stage had repaired the tree's slew yet. The func pass's incremental route stopped with DRT-1231 on the same ``SE`` pin as before, and its fallback routed every net.
+
+The next steps follow from this. ``eco_last`` should route every net from its guides at once, as the split pass does, since the incremental route failed on that pin both times that it was tried. The scan enable tree should be repaired for slew where it is built, with ``scan_en`` freed, and not only in ``eco_last``: its ``BUFx2_ASAP7_75t_R`` leaves and single root are too weak for 32 loads and 21 branches across the die, while its hold slack of +194.1 ps at FF leaves room for larger buffers. The build then has to run again from the place stage.
 
 
 Flow
@@ -51,9 +53,15 @@ Flow
    * - eco_slew, split pass, first run
      - about 50 min
      - 5 clock leaves split, 16 macro clock buffers resized, 52 hold buffers, 470 nets routed again; stopped with DRT-1231
-   * - eco_slew, continued run
+   * - eco_slew, split pass, continued run
+     - 2,908 s
+     - every signal net routed from its guides, 0 router violations, extracted into ``eco_slew_split.spef``
+   * - eco_slew, shift pass
+     - 447 s
+     - worst setup -2.2 ps and hold +1.6 ps in the session before its repair, 66 hold buffers, shift hold +10.0 ps after it; 30 nets of the scan enable tree over the slew limit (branch inputs up to 454.0 ps, ``SE`` pins up to 384.5 ps)
+   * - eco_slew, func pass
      - not ended
-     - every signal net routed from its guides in the split pass
+     - the incremental route stopped again with DRT-1231 on ``u_ingest.stage2_entry[142]/SE`` after 20 minutes, and the fallback routed every net from its guides
 
 Spare cells and scan enable
 ---------------------------
