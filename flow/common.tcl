@@ -97,6 +97,49 @@ proc extract_stage {name} {
   write_spef $out/$name.spef
 }
 
+# Route the nets that an ECO unrouted. The incremental route can stop on a pin
+# without an access point (DRT-1231) on a net that the ECO did not touch, next
+# to the ECO's new cells. Unroute every net of that pin's cell and route again,
+# and after three such stops route every signal net from its guides.
+proc route_eco {name} {
+  global reports out
+  set block [ord::get_db_block]
+  set route [list detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $out/${name}_maze.log \
+    -or_seed 1 -verbose 1]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {tee -variable log $route} message]} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (.+)/([^/ ]+) does not have access point} $log -> name_seen pin]} {
+      error "detailed route stopped: $message"
+    }
+    set inst [$block findInst $name_seen]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name_seen]]
+    }
+    if {$inst == "NULL"} {
+      puts "detailed route stopped on $name_seen/$pin, a cell not found in the database"
+      break
+    }
+    set unrouted 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    puts "detailed route stopped on $name_seen/$pin (DRT-1231), $unrouted nets of its cell unrouted, attempt $attempt"
+  }
+  stage_note "$name: detailed_route of every signal net"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  {*}$route
+}
+
 # Read one mode's constraints
 proc read_mode {mode} {
   global design

@@ -46,7 +46,9 @@ if {$pass == "shift"} {
 }
 global_route -start_incremental
 if {$pass == "func"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
+  read_mode func
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 } else {

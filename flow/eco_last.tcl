@@ -86,19 +86,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_last_congesti
 
 # Route, fill, check and extract
 stage_note "eco_last: detailed_route"
-# Route every signal net again from its guides when the incremental route stops
-# on a pin without an access point (DRT-1231)
-if {[catch {detailed_route -output_drc $reports/eco_last_drc.rpt -output_maze $out/eco_last_maze.log \
-    -or_seed 1 -verbose 1} message]} {
-  puts "incremental detailed route stopped: $message"
-  stage_note "eco_last: detailed_route of every signal net"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $reports/eco_last_drc.rpt -output_maze $out/eco_last_maze.log -or_seed 1 -verbose 1
-}
+route_eco eco_last
 filler_placement $::env(FILL_CELLS)
 check_placement
 connect_supplies

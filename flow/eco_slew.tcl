@@ -77,26 +77,9 @@ proc unroute_touched {} {
 }
 
 # Route the unrouted nets from their guides, fill, check and extract
-proc route_and_extract {name {whole 0}} {
-  global reports out
+proc route_and_extract {name} {
   stage_note "eco_slew: detailed_route"
-  # Route every signal net again from its guides when the incremental route stops
-  # on a pin without an access point (DRT-1231). On release 1.1 the split pass
-  # stopped so on an SE pin next to its new cells, on a net that it had not touched,
-  # so that pass routes every net at once.
-  if {$whole || [catch {detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $out/${name}_maze.log \
-      -or_seed 1 -verbose 1} message]} {
-    if {!$whole} {
-      puts "incremental detailed route stopped: $message"
-    }
-    stage_note "eco_slew: detailed_route of every signal net"
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $out/${name}_maze.log -or_seed 1 -verbose 1
-  }
+  route_eco $name
   filler_placement $::env(FILL_CELLS)
   check_placement
   connect_supplies
@@ -284,11 +267,13 @@ puts "clock leaves split: $split, macro clock buffers resized: $resized"
 
 # Repair data slew, then hold any hold path that the changes shortened
 stage_note "eco_slew: repair_design"
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+read_mode func
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 
 unroute_touched
 global_route -end_incremental -congestion_report_file $reports/eco_slew_congestion.rpt
-route_and_extract eco_slew_split 1
+route_and_extract eco_slew_split
 stage_note "eco_slew: split pass done"

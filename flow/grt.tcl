@@ -42,7 +42,10 @@ estimate_parasitics -global_routing
 read_mode func
 # Keep a margin, because slews grew by up to 60 ps from the global routes to the extracted wires
 global_route -start_incremental
+# Free the mode pins for this repair, so that the scan enable tree, constant in func, is repaired too
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+read_mode func
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 

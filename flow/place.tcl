@@ -271,8 +271,9 @@ foreach {cell pin} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
 }
 
 # Build the scan enable as a planned tree from its port buffer: one root, a
-# branch buffer for each group of leaves and a leaf buffer for each group of SE
-# pins, the groups cut by recursive bisection of the placement. The tree's nets
+# trunk buffer for each group of branches, a branch buffer for each group of
+# leaves and a leaf buffer for each group of SE pins, the groups cut by
+# recursive bisection of the placement. The tree's nets
 # are kept from repair_design, which would rebuild the net as a buffer chain.
 stage_note "place: scan enable tree"
 
@@ -346,11 +347,19 @@ foreach group [bisect_groups $leaves $::env(SCAN_ENABLE_BRANCH_LOADS)] {
   lappend branches [list $x $y [$branch findITerm A]]
   incr index
 }
-set root [tree_buffer [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root $branches]
+set trunks {}
+set index 0
+foreach group [bisect_groups $branches $::env(SCAN_ENABLE_TRUNK_LOADS)] {
+  set trunk [tree_buffer [$db findMaster $::env(SCAN_ENABLE_TRUNK_BUFFER)] scan_enable_trunk_$index $group]
+  lassign [$trunk getLocation] x y
+  lappend trunks [list $x $y [$trunk findITerm A]]
+  incr index
+}
+set root [tree_buffer [$db findMaster $::env(SCAN_ENABLE_ROOT_BUFFER)] scan_enable_root $trunks]
 [$root findITerm A] connect $scan_enable_trunk
 connect_supplies
-puts [format "scan enable tree: %d SE pins, %d leaves, %d branches, one root" \
-  [llength $enable_pins] [llength $leaves] [llength $branches]]
+puts [format "scan enable tree: %d SE pins, %d leaves, %d branches, %d trunks, one root" \
+  [llength $enable_pins] [llength $leaves] [llength $branches] [llength $trunks]]
 set_dont_touch [get_nets $::scan_enable_nets]
 
 # Repair slew, capacitance and fanout. The mode pins are freed for this step,
