@@ -84,9 +84,16 @@ puts "nets unrouted by the last ECO: [llength $touched]"
 puts "  [lrange $touched 0 19]"
 global_route -end_incremental -congestion_report_file $reports/eco_last_congestion.rpt
 
-# Route, fill, check and extract
-stage_note "eco_last: detailed_route"
-route_eco eco_last
+# Route every signal net again from its guides. On release 1.1 the slew ECO's
+# incremental routes stopped twice with DRT-1231 and then left 268 shorts that
+# 60 iterations did not clear, while every full route from the guides ended clean.
+stage_note "eco_last: detailed_route of every signal net"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route -output_drc $reports/eco_last_drc.rpt -output_maze $out/eco_last_maze.log -or_seed 1 -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 connect_supplies
