@@ -84,9 +84,9 @@ puts "nets unrouted by the last ECO: [llength $touched]"
 puts "  [lrange $touched 0 19]"
 global_route -end_incremental -congestion_report_file $reports/eco_last_congestion.rpt
 
-# Route every signal net again from its guides. On release 1.1 the slew ECO's
-# incremental routes stopped twice with DRT-1231 and then left 268 shorts that
-# 60 iterations did not clear, while every full route from the guides ended clean.
+# Route every signal net again from its guides. This is the last route, and on
+# release 1.1 an incremental route that went on after a DRT-1231 stop in the
+# same session held 268 shorts to its last iteration.
 stage_note "eco_last: detailed_route of every signal net"
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] != "NULL"} {
