@@ -377,40 +377,48 @@ Two consequences for pattern generation follow from the table.
 Scan enable
 -----------
 
-``scan_en`` reaches the 10,279 ``SE`` pins through a buffer tree that the place stage plans from the placement (``flow/README.rst``). It enters at its pin in the middle of the south edge through the port buffer, which also drives the two controllers' ``scan_en`` inputs and one root buffer. The root drives the branch buffers, each branch up to 16 leaf buffers, and each leaf up to 32 ``SE`` pins of nearby flops, cut by bisection of the placement.
+``scan_en`` reaches the 10,279 ``SE`` pins through a buffer tree that the place stage plans from the placement (``flow/README.rst``). It enters at its pin in the middle of the south edge through the port buffer, which also drives the two controllers' ``scan_en`` inputs and one root buffer (``BUFx16f_ASAP7_75t_R``). The root drives 5 trunk buffers (``BUFx12_ASAP7_75t_R``), each trunk up to 6 of the 27 branch buffers (``BUFx8_ASAP7_75t_R``), each branch up to 16 of the 429 leaf buffers (``BUFx4_ASAP7_75t_R``), and each leaf up to 24 ``SE`` pins of nearby flops, cut by bisection of the placement.
 
 The shift constraints leave ``scan_en`` free and give it the input delay of every shift input (0 to 4 ns after the mean ``scan_clk`` arrival at the port registers). Every path from the pin to an ``SE`` pin therefore has a setup check within one ``scan_clk`` period and a hold check at the same edge, at SS, TT and FF, in ``signoff``'s shift timing. That is a tighter bound than the test sequence needs: after ``scan_en`` rises a pattern waits 4 ``scan_clk`` periods before the first shift edge, and after it falls 10 ns before ``scan_trigger`` and 3 more PLL cycles before the first capture pulse. Capture and func hold ``scan_en`` at 0 by case analysis, as the mode demands. ``signoff``'s electrical check judges the slew at every ``SE`` pin against the Liberty limit of 320 ps, since the pins are no longer constant in shift.
 
 .. list-table:: Scan enable tree, ``make report-scan-enable`` (``scripts/report_scan_enable.tcl``) in shift mode
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Figure
      - Release 1.0 layout (``final.spef``), read with the shift constraints of release 1.1
-     - Release 1.1 build, ECO stage (``eco.odb``, ``eco.spef``)
+     - First release 1.1 build, ECO stage (``eco.odb``, ``eco.spef``)
+     - Release 1.1 layout (``final.odb``, ``final.spef``)
    * - ``SE`` pins reached
+     - 10,279
      - 10,279
      - 10,279
    * - Structure
      - 17 levels, 200 buffers, built by ``repair_design``
-     - 4 levels: port buffer, root, 21 branches, 322 leaves (345 buffers)
+     - 4 levels: port buffer, root, 21 branches, 322 ``BUFx2`` leaves (345 buffers)
+     - 5 levels: port buffer, root, 5 trunks, 27 branches, 429 ``BUFx4`` leaves (463 buffers)
    * - Latest arrival from the pin, SS
      - 1,703.3 ps
      - 649.8 ps
+     - 537.9 ps
    * - Earliest arrival from the pin, FF
      - 21.7 ps
      - 231.0 ps
+     - 188.8 ps
    * - Worst slew at an ``SE`` pin, SS (limit 320 ps)
      - 249.0 ps
      - 381.5 ps
+     - 154.3 ps
    * - Worst setup slack, SS
      - +3,978.0 ps
      - +5,028.5 ps
+     - +5,136.6 ps
    * - Worst hold slack, FF
      - -21.1 ps
      - +194.1 ps
+     - +138.6 ps
 
-The release 1.0 net would have failed hold at FF under the timed shift constraints. On the ECO stage of the release 1.1 build the leaves (``BUFx2_ASAP7_75t_R`` with 32 loads) are too weak: 19 of them break the slew limit, because the functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone. ``eco_last`` now repairs those nets with ``scan_en`` freed. The figures of the finished release 1.1 layout are not yet recorded, because that build had not reached ``final`` (``runs/release_1_1.rst``).
+The release 1.0 net would have failed hold at FF under the timed shift constraints. The first release 1.1 build had ``BUFx2_ASAP7_75t_R`` leaves with 32 loads under one root, which broke the slew limit at 19 leaves, and no stage repaired them, because the functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone. The release 1.1 layout has stronger leaves and a trunk level, and every ``repair_design`` after placement frees ``scan_en``. The release figures come from the layout of the release build (``runs/release_1_1.rst``). No buffer was added to the tree after the place stage, and at FF the worst slew at an ``SE`` pin is 90.7 ps.
 
 Controller simulation
 ---------------------

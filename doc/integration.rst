@@ -3,7 +3,7 @@ Ponza-PBX integration
 
 ``pbx`` is one flat hard block in ASAP7, one instance on each of the four dies. It takes primitive records on the north edge, hands the die's own records to the binner on the south edge, takes ring flits from the upstream die on the west edge and sends flits to the downstream die on the east edge. The clock, reset, strap and test pins stand in the middle of the south edge. The block has its own clock controllers and trees, so you bring each clock to its pin and the block distributes it.
 
-Every table of figures names its run in its title. The figures come from the release build, the clean sign-off build by ``make signoff`` whose layout equals that of a clean checkout of commit 5afe395 (``runs/release_build.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. The block is signed off, release 1.0 (commit 5afe395).
+Every table of figures names its run in its title. The figures come from the release build, the clean sign-off build by ``make signoff`` whose layout equals that of a clean checkout of commit 5afe395 (``runs/release_build.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. Release 1.1 (``runs/release_1_1.rst``) keeps the pins, the floorplan, the clock structure and the bump plan of release 1.0. Its timing models and abstract are in ``views/``, and the models' margins below come from its layout. The other tables still give the figures of the release 1.0 layout.
 
 Outline and pins
 ----------------
@@ -377,7 +377,7 @@ Each mode has a late and an early Liberty model of ``pbx`` at each corner (``vie
 
 The models bound the block's timing as ``signoff`` times it, with the 5% OCV derate, the 10% derate of the register files, the extracted SPEF and propagated clocks, one corner at a time. Every figure counts from the clock edge at the block's clock pin and includes the block's own tree. At every one of the 935 signal pins a setup or hold requirement is no smaller than the flat one, a latest clock-to-output no earlier and an earliest one no later than the flat arrival, with 4 fF on each output. Each arc also bounds the same timing without the driving cell that the constraints put on the clock ports, so the arcs stay bounds when your clock driver takes its place. ``make views`` compares both models with the flat timing at every port, from the Liberty text and from OpenSTA at a stand-in top level that reads the pair with ``-max`` and ``-min``, and fails on any arc that is kinder.
 
-.. list-table:: Smallest margin of the models over the flat timing at any port, ps, ``make views`` on the release build (layout of 5afe395)
+.. list-table:: Smallest margin of the models over the flat timing at any port, ps, ``make views`` in the release 1.1 build (layout of 9bc9141)
    :header-rows: 1
 
    * - Figure
@@ -387,21 +387,21 @@ The models bound the block's timing as ``signoff`` times it, with the 5% OCV der
    * - Setup requirement
      - +5.7
      - +3.8
-     - +2.6
+     - +2.5
    * - Hold requirement
      - +0.001
      - +0.001
      - +0.001
    * - Latest clock-to-output
-     - +0.002
-     - +0.002
-     - +0.002
+     - +0.008
+     - +0.005
+     - +0.004
    * - Earliest clock-to-output
      - +5.7
      - +3.8
      - +2.6
 
-The table holds the smallest margin over the three modes. The hold requirements equal the signed-off timing, rounded outward by 1 fs, and the latest clock-to-output lies at most 0.5 ps above it. The setup requirements and the earliest clock-to-output come from the timing without the clock port driver, which is that much stricter.
+The table holds the smallest margin over the three modes. The hold requirements equal the signed-off timing, rounded outward by 1 fs, and the latest clock-to-output lies just above it. The setup requirements and the earliest clock-to-output come from the timing without the clock port driver, which is that much stricter.
 
 ``core_rst_n``, ``ring_rst_n``, ``scan_trigger`` and ``die_id`` carry setup arcs that hold their data delay and setup time without the clock insertion, as the 888 ps bound counts them. Time them at the top with ``set_max_delay 888 -ignore_clock_latency`` and ``set_false_path -hold``, as the block does, and OpenSTA takes the arc as the check margin. The 85 reserved ``prim_data`` bits have no arcs, nor have ``test_mode`` and, outside shift, ``scan_en``, which the constraints hold by case analysis. In the shift models ``scan_en`` is timed on ``scan_clk`` like the other shift inputs.
 

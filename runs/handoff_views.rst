@@ -41,9 +41,9 @@ The sessions ran two at a time with two threads each (``VIEWS_JOBS=2 VIEWS_THREA
 Models against the flat timing
 ------------------------------
 
-Each row gives the smallest margin of the models over the signed-off flat timing at any port of the mode and corner, positive where the model is the stricter. Every figure is rounded outward by 1 fs, which is the smallest margin that remains.
+The committed models and abstract now come from the release 1.1 layout. ``make views`` in the release 1.1 build (``runs/release_1_1.rst``) compared 30,534 figures of the 9 sessions and passed, and the run's abstract and 18 models were copied into ``views/`` (commit b0eddf3). The figures in the rest of this record, below the table, are from the release 1.0 layout, on which the same comparison passed with 30,504 figures. Each row gives the smallest margin of the models over the signed-off flat timing at any port of the mode and corner, positive where the model is the stricter. Every figure is rounded outward by 1 fs, which is the smallest margin that remains.
 
-.. list-table:: Smallest margin over the flat timing, ps, ``compare.txt`` of ``make views-update``, release build (layout of 5afe395)
+.. list-table:: Smallest margin over the flat timing, ps, ``compare.txt`` of ``make views`` in the release 1.1 build (layout of 9bc9141)
    :header-rows: 1
 
    * - Mode and corner
@@ -55,76 +55,76 @@ Each row gives the smallest margin of the models over the signed-off flat timing
      - Insertion, latest / earliest
      - Smallest
    * - func SS
-     - 5.847
+     - 5.851
      - 0.001
      - 0.001
-     - 0.002
+     - 0.008
      - 5.858
-     - 0.001 / 5.724
+     - 0.001 / 5.666
      - 0.001
    * - func TT
-     - 3.898
+     - 3.903
      - 0.001
      - 0.001
-     - 0.002
-     - 3.906
-     - 0.001 / 3.812
+     - 0.005
+     - 3.907
+     - 0.001 / 3.771
      - 0.001
    * - func FF
-     - 2.627
+     - 2.630
      - 0.001
      - 0.001
-     - 0.002
-     - 2.633
-     - 0.001 / 2.573
+     - 0.004
+     - 2.634
+     - 0.001 / 2.549
      - 0.001
    * - shift SS
-     - 5.723
+     - 5.665
      - 0.001
      - 0.001
-     - 0.002
-     - 5.725
-     - 0.001 / 5.724
+     - 0.008
+     - 5.671
+     - 0.001 / 5.666
      - 0.001
    * - shift TT
-     - 3.811
+     - 3.769
      - 0.001
      - 0.001
-     - 0.002
-     - 3.813
-     - 0.001 / 3.812
+     - 0.005
+     - 3.774
+     - 0.001 / 3.771
      - 0.001
    * - shift FF
-     - 2.573
+     - 2.549
      - 0.001
      - 0.001
-     - 0.002
-     - 2.574
-     - 0.001 / 2.573
+     - 0.004
+     - 2.552
+     - 0.001 / 2.549
      - 0.001
    * - capture SS
-     - 5.847
+     - 5.851
      - 0.001
      - 0.001
-     - 0.002
+     - 0.008
      - 5.858
-     - 0.001 / 5.724
+     - 0.001 / 5.666
      - 0.001
    * - capture TT
-     - 3.898
+     - 3.903
      - 0.001
      - 0.001
-     - 0.002
-     - 3.906
-     - 0.001 / 3.812
+     - 0.005
+     - 3.907
+     - 0.001 / 3.771
      - 0.001
    * - capture FF
-     - 2.627
+     - 2.630
      - 0.001
      - 0.001
-     - 0.002
-     - 2.633
-     - 0.001 / 2.573
+     - 0.004
+     - 2.634
+     - 0.001 / 2.549
      - 0.001
 
 Setup, the earliest output and the earliest insertion come from the timing without the clock port driver, which is 2.6 to 6.4 ps stricter. The latest output lies up to 0.48 ps above the flat figure at SS, because its load table bends at the flat load. Against the timing without the clock port driver the smallest margin is 0.001 ps in every mode and corner too. Every one of the 935 signal pins passed a rule in every mode, 3 clock pins, 431 outputs, 409 inputs with setup and hold, 5 inputs with a ``set_max_delay`` bound only, the 85 reserved ``prim_data`` bits and the 2 case-analysis pins. A few rows of func SS, flat against model in ps:

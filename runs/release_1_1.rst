@@ -1,30 +1,58 @@
 Release 1.1 build
 =================
 
-Release 1.1 adds three things to the layout of release 1.0 and leaves the RTL as it was: 40 groups of spare cells for metal-only changes, a planned scan enable tree that the shift constraints now time, and timing models that bound the signed-off flat timing at every port. ``make signoff SIGNOFF_ARGS=--record`` ran on 8 threads in a clean checkout of commit 2bd3080. The run stopped in the slew ECO and was continued after three fixes of the ECO stages, each at a commit whose inputs to the earlier stages are unchanged. When this record was written the continued run was in the slew ECO's func pass, so the build has no final layout and no sign-off verdict, and release 1.1 is not signed off.
+Release 1.1 adds three things to the layout of release 1.0 and leaves the RTL as it was: 40 groups of spare cells for metal-only changes, a planned scan enable tree that the shift constraints now time, and timing models that bound the signed-off flat timing at every port. Two clean builds were run. The first, from commit 2bd3080, found the scan enable tree too weak for the slew limit and the ECO stages' incremental routes stopping on a pin without an access point, and had no final layout when it was stopped. The second, ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a clean checkout of commit 6b06fc0, built the release. ``signoff`` ended ``SIGNOFF PASS`` (29 checks passed, five with nothing to judge) with setup +2.4 ps and hold +8.9 ps, and ``runs/signoff.csv`` holds its figures. The own check ``check-clock-tree`` failed on the CORE tree's insertion (354.1 ps against 350 ps), so release 1.1 is not signed off.
 
-Course of the run
------------------
+First build
+-----------
 
-The stages up to ``eco`` ran once, from the clean checkout. The place stage reported::
-
-   spare cells: 40 groups, 720 cells, 111.4 um2, ties aside
-   scan enable tree: 10279 SE pins, 322 leaves, 21 branches, one root
-
-At global routing the design matched the release 1.0 build within 1 ps (setup +9.9 / +11.6 ps, hold +10.0 ps in func). The detailed route left ring setup at -27.9 ps, the ECO repaired it to +10.0 ps on its estimate, and after the ECO's full route ``eco.spef`` read::
-
-   group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
-   core_clk             12.0        0.0        0        3.4        0.0        0
-   ring_clk             -3.5       -9.7        4        9.0        0.0        0
-
-No later stage repaired setup, so ``eco_last`` now repairs setup at SS and functional hold at FF on the slew ECO's extraction (commit 4ebfb2d). The slew ECO's split pass also listed 19 scan enable leaves over the slew limit (``scan_enable_leaf_49/Y`` at 364.6 ps, limit 320). The tree is constant in the functional constraints, so no ``repair_design`` of the flow had seen it, and ``eco_last`` now frees ``test_mode`` and ``scan_en`` for its slew repair (commit 71ea027). The split pass then stopped in its incremental detailed route::
+The first build's place stage built a tree of ``BUFx2_ASAP7_75t_R`` leaves with up to 32 ``SE`` pins each, under 21 ``BUFx8_ASAP7_75t_R`` branches and one ``BUFx12_ASAP7_75t_R`` root. The functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone, so no stage repaired it. On the slew ECO's split extraction 30 of its nets were over the 320 ps limit, the root net worst at 454.0 ps at the branch inputs, and the ``SE`` pins up to 384.5 ps. The slew ECO's incremental route stopped twice on the same pin::
 
    [ERROR DRT-1231] Pin u_ingest.stage2_entry\[142\]$_DFF_P_/SE does not have access point
 
-That net had not been touched by the pass. As in the ECO stage, the split pass now routes every signal net from its guides, and the later passes fall back to that when their incremental route stops so (commits ac6340c and 30d166e). The clean checkout was brought to commit 30d166e, and ``make signoff`` was started again from the split pass. That pass routed with 0 violations. The shift pass read the scan enable tree over the slew limit in 30 places, the root net worst (454.0 ps at the branch inputs), because no stage had repaired the tree's slew yet. The func pass's incremental route stopped with DRT-1231 on the same ``SE`` pin as before, and its fallback routed every net.
+The net on that pin had not been touched. Its fallback, a route of every signal net from its guides, took 48 minutes a pass. The build was stopped in the func pass of the slew ECO, with no final layout.
 
-The next steps follow from this. ``eco_last`` should route every net from its guides at once, as the split pass does, since the incremental route failed on that pin both times that it was tried. The scan enable tree should be repaired for slew where it is built, with ``scan_en`` freed, and not only in ``eco_last``: its ``BUFx2_ASAP7_75t_R`` leaves and single root are too weak for 32 loads and 21 branches across the die, while its hold slack of +194.1 ps at FF leaves room for larger buffers. The build then has to run again from the place stage.
+Fixes
+-----
 
+Commit 6b06fc0 changes the place stage and the ECO stages:
+
+- The tree's leaves are ``BUFx4_ASAP7_75t_R`` with up to 24 ``SE`` pins each, and a level of ``BUFx12_ASAP7_75t_R`` trunk buffers, each over up to 6 branches, stands between the branches and a ``BUFx16f_ASAP7_75t_R`` root. The place stage built 429 leaves, 27 branches and 5 trunks, and at placement the tree's worst ``SE`` slew read 144.2 ps at SS (a run-time copy of ``scripts/report_scan_enable.tcl`` that estimates placement parasitics in place of reading a SPEF).
+- The ``repair_design`` of the global route stage, of the ECO's func pass and of the slew ECO's split pass free ``test_mode`` and ``scan_en``, so that the tree is sized on the wires of each stage.
+- A routed ECO whose incremental route stops with DRT-1231 reads the pin from the router's log, unroutes every net of that pin's cell and routes again, and after three stops routes every signal net.
+
+During the build, commit 76e0358 (comment and notes in 9bc9141) made ``eco_last`` route every signal net from its guides, because the split pass's continued route held 268 shorts to its last iteration (below). The checkout was brought to that commit before ``eco_last`` started, and no earlier stage reads the changed file.
+
+Course of the second build
+--------------------------
+
+The place stage reported::
+
+   spare cells: 40 groups, 720 cells, 111.4 um2, ties aside
+   scan enable tree: 10279 SE pins, 429 leaves, 27 branches, 5 trunks, one root
+
+The global route stage's ``repair_design`` found 114 slew violations with its 20% margin, the scan enable tree's nets among them, and inserted 219 buffers. Setup read +10.0 / +18.0 ps (CORE / RING) on the global routes, against +9.9 / +11.6 ps in the first build. The detailed route left -0.8 / -8.4 ps on ``route.spef`` (first build -17.1 / -27.9 ps), and after the ECO's full route ``eco.spef`` read::
+
+   group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
+   core_clk              5.7        0.0        0        7.7        0.0        0
+   ring_clk              9.3        0.0        0        8.6        0.0        0
+
+The slew ECO's split pass split 3 clock leaves, resized 16 macro clock buffers, added 39 hold buffers and unrouted 205 nets. Its incremental route stopped once::
+
+   [ERROR DRT-1231] Pin u_ring.u_sender.g_bucket\[2\].u_prefetch.head_data\[163\]$_DFFE_PP_/SE does not have access point
+   detailed route stopped on u_ring.u_sender.g_bucket\[2\].u_prefetch.head_data\[163\]$_DFFE_PP_/SE (DRT-1231), 5 nets of its cell unrouted, attempt 1
+
+The second attempt ran to the end, but from its 4th iteration to its last it held 268 violations, shorts on M2 to M6 between nets all over the core, clock nets among them. The func pass, a new session on that database, read 265 of them in its first iteration and had cleared every one by its 5th. A route that goes on in the session of a stopped one therefore cannot be trusted to end clean, and ``eco_last``, after which nothing is routed, now routes every signal net from its guides.
+
+eco_last repaired setup on ``eco_slew.spef`` (16 endpoints, 3 cells swapped to a faster flavour, no hold miss), changed 8 nets, routed every signal net from its guides with 0 violations and read on ``eco_last.spef``::
+
+   group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
+   core_clk              9.9        0.0        0        9.0        0.0        0
+   ring_clk              2.4        0.0        0        8.9        0.0        0
+
+The full route cost the RING paths about 8 ps against the repair's 10 ps margin. The worst path ends at the ring's local injection register ``u_ring.local_entry[0]``.
+
+Once the views were built, the run was stopped, the abstract and the 18 models of this layout were committed (b0eddf3), and the checkout was brought to that commit. ``make signoff SIGNOFF_ARGS=--record`` then found every stage up to date, wrote the views again in 817 s and ran ``signoff`` and the own checks.
 
 Flow
 ----
@@ -36,56 +64,81 @@ Flow
      - Time
      - Result
    * - synth, floorplan, scan, place
-     - 56, 21, 106, 288 s
-     - 40 spare groups, the scan enable tree; 51.4% utilization placed
+     - 61, 21, 140, 329 s
+     - 40 spare groups, the scan enable tree of 463 buffers; 52% utilization placed
    * - cts (build, shift, func)
-     - 34, 68, 74 s
-     - CORE 53.3 ps and RING 54.2 ps of skew at the tree stage; 4,824 shift and 238 functional hold buffers
+     - 49, 80, 90 s
+     - CORE 53.3 ps and RING 54.2 ps of skew at the tree stage; 4,819 shift and 238 functional hold buffers
    * - grt (func, shift)
-     - 475, 76 s
-     - setup +9.9 / +11.6 ps, hold +10.0 ps (func, estimate from the global routes)
+     - 597, 71 s
+     - 219 slew buffers; setup +10.0 / +18.0 ps, hold +10.0 ps (func, on the global routes); no overflow
    * - route
-     - 3,074 s
-     - 0 router violations; setup -17.1 / -27.9 ps, hold +3.7 ps on ``route.spef``
+     - 3,344 s
+     - 0 router violations; setup -0.8 / -8.4 ps, hold +3.9 ps on ``route.spef``
    * - eco (shift, func)
-     - 107, 2,831 s
-     - 167 shift hold buffers; setup +12.0 / -3.5 ps, hold +3.4 ps on ``eco.spef``
-   * - eco_slew, split pass, first run
-     - about 50 min
-     - 5 clock leaves split, 16 macro clock buffers resized, 52 hold buffers, 470 nets routed again; stopped with DRT-1231
-   * - eco_slew, split pass, continued run
-     - 2,908 s
-     - every signal net routed from its guides, 0 router violations, extracted into ``eco_slew_split.spef``
-   * - eco_slew, shift pass
-     - 447 s
-     - worst setup -2.2 ps and hold +1.6 ps in the session before its repair, 66 hold buffers, shift hold +10.0 ps after it; 30 nets of the scan enable tree over the slew limit (branch inputs up to 454.0 ps, ``SE`` pins up to 384.5 ps)
-   * - eco_slew, func pass
-     - not ended
-     - the incremental route stopped again with DRT-1231 on ``u_ingest.stage2_entry[142]/SE`` after 20 minutes, and the fallback routed every net from its guides
+     - 263, 3,397 s
+     - 117 shift hold buffers, 33 setup endpoints repaired; setup +5.7 / +9.3 ps, hold +7.7 ps on ``eco.spef``
+   * - eco_slew (split, shift, func)
+     - 2,043, 94, 1,531 s
+     - 3 clock leaves split, 16 macro clock buffers resized, 39, 28 and 24 hold buffers; one DRT-1231 stop in the split pass, 268 router violations left by it and cleared by the func pass's route; setup +5.7 / +11.0 ps, hold +10.0 ps
+   * - eco_last
+     - 3,256 s
+     - every signal net routed from its guides, 0 router violations; setup +9.9 / +2.4 ps, hold +8.9 ps on ``eco_last.spef``
+   * - final, gds, views
+     - 30, 12, 817 s
+     - spare list of 720 cells and 120 tie cells; the views compared at 30,534 figures and passed
+
+Results
+-------
+
+.. list-table:: Release 1.0 against release 1.1, ``signoff`` and own checks of each release build
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, worst mode and corner
+     - +7.1 ps
+     - +2.4 ps
+   * - Hold slack, worst mode and corner
+     - +10.0 ps
+     - +8.9 ps
+   * - Cell area
+     - 7,853.7 um2
+     - 8,011.2 um2
+   * - Power at SS on the workload
+     - 149.6 mW
+     - 150.0 mW
+   * - Timed and excepted endpoints
+     - 68,091 and 12,700
+     - 78,376 and 12,706
+   * - Scan enable, worst ``SE`` slew at SS
+     - 249.0 ps (untimed then)
+     - 154.3 ps
+   * - Spare cells
+     - none
+     - 720 in 40 groups
+
+The endpoints timed rise by 10,285 because ``scan_en`` now reaches every ``SE`` pin in shift (10,279 pins), and the excepted ones by 6 (see below).
 
 Spare cells and scan enable
 ---------------------------
 
-The place stage laid the 40 spare groups before global placement (720 cells, 111.4 um2 without the tie cells, 1.4% of the cell area) and built the scan enable tree after it. After the ECO stage the design held 54,513 cells at 53.7% utilization (7,967.3 um2 of cells), against 53,028 and 53.2% in the final layout of release 1.0.
+The place stage laid the 40 spare groups before global placement (720 cells, 111.4 um2 without the tie cells, 1.4% of the cell area) and built the scan enable tree after it. ``final`` wrote ``build/pbx/spare_cells.txt`` with every spare's name, cell, place and orientation: 80 each of ``INVx2``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1``, 40 each of ``INVx4``, ``BUFx2``, ``BUFx4``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``AO22x1``, ``DFFHQNx1`` and ``DFFASRHQNx1``, and their 40 ``TIEHIx1`` and 80 ``TIELOx1`` cells, all LVT.
 
-The final layout, ``build/pbx/spare_cells.txt`` and ``check-chains`` on it do not exist yet for this build. ``make report-scan-enable`` was run on its ECO stage and on the release 1.0 layout with the shift constraints of this release, and ``doc/dft_controller_note.rst`` gives both. The release 1.0 net (17 levels, 200 buffers from ``repair_design``) reached its nearest ``SE`` pin 21.7 ps after the port at FF and would have missed hold by 21.1 ps. The planned tree reaches every ``SE`` pin between 231.0 ps (FF) and 649.8 ps (SS), with +194.1 ps of hold and +5,028.5 ps of setup slack, but its ``BUFx2_ASAP7_75t_R`` leaves give up to 381.5 ps of slew at an ``SE`` pin, which ``eco_last`` must repair.
+``make report-scan-enable`` on the final layout gave 463 buffers on 5 levels, the latest ``SE`` arrival 537.9 ps after the pin at SS and the earliest 188.8 ps at FF, the worst ``SE`` slew 154.3 ps at SS (90.7 ps at FF), setup slack +5,136.6 ps and hold slack +138.6 ps. ``doc/dft_controller_note.rst`` compares these with the release 1.0 net and with the first build's tree.
 
-Sign-off
---------
+Worst paths
+-----------
 
-No ``signoff`` run of the routed layout of this build has ended. ``signoff run signoff/pbx.toml --early`` on its placed database passed ``lock``, ``placement``, ``exceptions``, ``constrained`` and ``sdc``.
+.. image:: release_1_1.png
 
-Worst paths at the ECO stage
-----------------------------
-
-.. image:: release_1_1_eco.png
-
-``make picture`` drew the routed ECO stage of this build (``eco.odb``, ``eco.spef``, SS): the 40 spare groups outlined in magenta, and the ten worst setup paths of func and capture in white and of shift in cyan, pin to pin. func and capture give the same ten paths, the bucket reads of ``g_bucket[2]`` into the sender's prefetch (``u_ring.u_sender.g_bucket[2].u_prefetch.keep_data[415]`` at -3.5 ps, then -2.6 and -1.9 ps), which run along the south edge of the bucket row. In shift the ten worst are the ``die_id`` bounds into the same registers (+13.1 to +19.0 ps). This is the layout before the slew ECO and ``eco_last``, not the final one.
+``make picture`` drew the final layout (``final.odb``, ``final.spef``, SS): the 40 spare groups outlined in magenta, and the ten worst setup paths of func and capture in white and of shift in cyan, pin to pin. func and capture give the same ten paths. Three end at the ring's local injection registers (``u_ring.local_entry[0]`` at +2.4 ps, ``[183]`` at +7.8 ps and ``[185]`` at +9.0 ps), which the middle ring stage muxes into the flit and whose paths cross the ring band from the east end to the west end and back. Six end at the merge's pairwise compare registers (``u_merge.u_compare.older``, +9.9 to +13.7 ps) and one at a merge source's head register (+14.9 ps). In shift the ten worst are the ``die_id`` bounds into the sender's prefetch registers of ``g_bucket[2]`` (+49.5 to +55.0 ps).
 
 Timing exceptions
 -----------------
 
-``signoff`` counts the endpoints that each exception covers in its timing audit of each mode (``timing/MODE/SS/audit.tsv``, the ``covers`` lines). ``scripts/exception_table.py`` reads those lines and takes each reason from the comment above the exception, or above the block that holds it, in ``constraints/pbx_common.sdc``. The table comes from ``signoff run signoff/pbx.toml --early`` on the placed database of this build (commit 2bd3080), which read 78,376 timed endpoints, 12 exceptions and 12,706 excepted endpoints. The crossing loop (lines 152 and 154) issues one bound and one hold exception for each ordered pair of clocks, so its rows repeat with the clocks that they join. On the release 1.0 build the same script gives 4,310, 4,310 and 4,080, the 12,700 of ``runs/signoff.csv``. Shift gains six counts: the two ``scan_en`` synchronizers under their own bound (line 162), and one more endpoint under both the bound and the hold exception of ``scan_clk`` into ``core_clk`` and into ``ring_clk``, which the timed ``scan_en`` reaches inside the controllers.
+``signoff`` counts the endpoints that each exception covers in its timing audit of each mode (``timing/MODE/SS/audit.tsv``, the ``covers`` lines). ``scripts/exception_table.py`` reads those lines and takes each reason from the comment above the exception, or above the block that holds it, in ``constraints/pbx_common.sdc``. The table comes from the ``signoff`` run of the release build, which read 78,376 timed endpoints, 12 exceptions and 12,706 excepted endpoints (``runs/signoff.csv``). ``signoff run --early`` on the first build's placed database gave the same table. The crossing loop (lines 152 and 154) issues one bound and one hold exception for each ordered pair of clocks, so its rows repeat with the clocks that they join. On the release 1.0 build the same script gives 4,310, 4,310 and 4,080, the 12,700 of ``runs/signoff.csv``. Shift gains six counts: the two ``scan_en`` synchronizers under their own bound (line 162), and one more endpoint under both the bound and the hold exception of ``scan_clk`` into ``core_clk`` and into ``ring_clk``, which the timed ``scan_en`` reaches inside the controllers.
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +413,13 @@ Endpoints covered: func 4310, capture 4310, shift 4086, 12706 in all
 Own checks
 ----------
 
-None has run on this build's routed layout. CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 12 of 12 on commit 2bd3080 in 19.4 minutes, with its flow through placement, ``check-placed``, ``signoff --early`` and the fault runs, among them the new ``check-chains`` fault (a spare flop stitched into a chain). Its ``check-placed`` passed in every mode with the 160 open spare flop outputs listed apart.
+The own checks ran after ``signoff`` in the same ``make signoff``. ``check-floorplan``, ``check-placed``, ``check-chains`` (the 720 spares off chain with the reason 'spare'), ``check-routed-layout`` (53.8% utilization), ``check-slvt`` (787 of 54,824 cells, 1.4%) and ``check-power-sources`` passed. ``check-clock-tree`` failed in func and capture::
+
+   FAIL  func core_clk: insertion 354.1 ps (limit 350), skew 68.2 ps (limit 80) over 7207 sinks, 108.6 ps at the controller output
+
+The latest CORE sink is the clock pin ``wclk`` of the loopback bucket's first register file (``u_loopback.g_bucket_store.u_store.g_slice[0].u_macro``), 48.4 ps after the mean sink, while the latest flop lies 9.4 ps lower. The release 1.0 layout read 335.8 ps. The RING tree reads 324.7 ps and 61.9 ps of skew. The miss is listed in ``signoff/pending``, and the fix that follows is a scripted ECO on the routed database that drives the late register file clock pins earlier (a larger or nearer macro clock buffer), then ``final``, the views and ``make signoff`` again. ``report-scan-enable`` passed. The later own checks and fault runs had not ended when this record was written.
 
 Not checked
 -----------
 
-The register files have a typical Liberty and an abstract only, so every path through them is an estimate. ``signoff``'s ``antenna`` check has nothing to judge, because the kit has no antenna rules. The spare cells are not exercised by any simulation, since their outputs are open. The timing models were compared with the flat timing at a load of 4 fF on each output only.
+The register files have a typical Liberty and an abstract only, so every path through them is an estimate. ``signoff``'s ``antenna`` check has nothing to judge, because the kit has no antenna rules. The spare cells are not exercised by any simulation, since their outputs are open. The timing models were compared with the flat timing at a load of 4 fF on each output only. The retry of a stopped incremental route in the same session is left in the slew ECO, although on this build it left shorts that only the next pass's new session cleared. The tables of ``doc/integration.rst`` other than the models' margins still give the release 1.0 layout's figures.

@@ -97,7 +97,7 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - pass
      - 7,854
 
-   * - Release 1.1 build, spares and scan enable tree
+   * - First release 1.1 build, spares and scan enable tree
      - 2bd3080, continued at 30d166e
      - eco, slew ECO not ended
      - +12.0 / -3.5
@@ -106,6 +106,15 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - 0
      - not run
      - 7,967
+   * - Release 1.1 build, ``make signoff``
+     - 6b06fc0, at 9bc9141 from eco_last, b0eddf3 for the sign-off
+     - ``SIGNOFF PASS``, ``check-clock-tree`` failed
+     - +9.9 / +2.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,011
 
 Records:
 
@@ -117,7 +126,7 @@ Records:
 - ``closure_studies.rst``: the drop of each power grid tried on the first pass's database, and the cause of the 10 ps between the flow's and ``signoff``'s port paths.
 - ``closure_pass.rst``: the second whole sign-off run, with the new grid, trees and repairs, and the slew ECO stage that followed it.
 - ``release_build.rst``: the clean run that signs the design off (``SIGNOFF PASS``), with the last slew ECO stage, and the layout picture ``final.png``.
-- ``release_1_1.rst``: the release 1.1 build with spare cells, the scan enable tree and the exception counts, the three fixes of the ECO stages that it called for, and where it stood.
+- ``release_1_1.rst``: the two release 1.1 builds with spare cells, the scan enable tree and the exception counts, the fixes of the tree and the ECO routes, the sign-off run and the CORE insertion miss, with the worst path picture ``release_1_1.png``.
 - ``handoff_views.rst``: the hand-off views, the late and early timing models and their comparison with the flat timing at every port.
 - ``netlist_rates.rst``: the link rates and the pass-through on a routed netlist.
 - ``protocol_models_run.rst``: a ``make model`` run of both Murphi models.
