@@ -417,7 +417,13 @@ The own checks ran after ``signoff`` in the same ``make signoff``. ``check-floor
 
    FAIL  func core_clk: insertion 354.1 ps (limit 350), skew 68.2 ps (limit 80) over 7207 sinks, 108.6 ps at the controller output
 
-The latest CORE sink is the clock pin ``wclk`` of the loopback bucket's first register file (``u_loopback.g_bucket_store.u_store.g_slice[0].u_macro``), 48.4 ps after the mean sink, while the latest flop lies 9.4 ps lower. The release 1.0 layout read 335.8 ps. The RING tree reads 324.7 ps and 61.9 ps of skew. An OpenSTA session on ``final.odb`` and ``final.spef`` at SS (a run-time script, not committed) gave the arrival at every register file clock pin and at the input of its macro clock buffer. Three CORE pins are over 350 ps: that ``wclk`` at 354.1 ps, the same macro's ``rclk`` at 353.6 ps and ``g_queue[2]`` slice 2's ``rclk`` at 350.3 ps. Their buffers, ``clock_macro_buffer_36``, ``37`` and ``35`` (``BUFx4_ASAP7_75t_SL``), hang on ``clknet_5_19__leaf_core_clock_root`` with 11 leaf buffers, and see 99.7 to 104.3 ps of slew at their inputs, against 22.5 to 67.7 ps at every other macro clock buffer. Each of them then takes about 69 ps to its pin. The miss is listed in ``signoff/pending``. The fix that follows is a scripted ECO on the routed database that gives those three buffers a driver of their own on that net's driver input, then ``final``, the views and ``make signoff`` again. It was not run in this session. ``report-scan-enable`` passed. The later own checks and fault runs had not ended when this record was written.
+The latest CORE sink is the clock pin ``wclk`` of the loopback bucket's first register file (``u_loopback.g_bucket_store.u_store.g_slice[0].u_macro``), 48.4 ps after the mean sink, while the latest flop lies 9.4 ps lower. The release 1.0 layout read 335.8 ps. The RING tree reads 324.7 ps and 61.9 ps of skew. An OpenSTA session on ``final.odb`` and ``final.spef`` at SS (a run-time script, not committed) gave the arrival at every register file clock pin and at the input of its macro clock buffer. Three CORE pins are over 350 ps: that ``wclk`` at 354.1 ps, the same macro's ``rclk`` at 353.6 ps and ``g_queue[2]`` slice 2's ``rclk`` at 350.3 ps. Their buffers, ``clock_macro_buffer_36``, ``37`` and ``35`` (``BUFx4_ASAP7_75t_SL``), hang on ``clknet_5_19__leaf_core_clock_root`` with 11 leaf buffers, and see 99.7 to 104.3 ps of slew at their inputs, against 22.5 to 67.7 ps at every other macro clock buffer. Each of them then takes about 69 ps to its pin. The miss is listed in ``signoff/pending``. The fix that follows is a scripted ECO on the routed database that gives those three buffers a driver of their own on that net's driver input, then ``final``, the views and ``make signoff`` again. It was not run in this session. ``report-scan-enable``, ``check-abstract``, ``check-views``, ``occ``, ``occ-netlist`` and ``sim-reset`` passed. ``sim-scan`` shifted every chain as listed but failed its netlist comparison::
+
+   netlist: 10359 scan flops, 80 not listed, 0 listed stages that are not scan flops
+     spare_0_1_3_sdfhx1
+   FAIL: the chain list and the netlist's scan flops differ
+
+The 80 spare ``SDFHx1`` flops are scan flops that belong on no chain, and ``tests/sim/check_scan.py`` did not know them. It now sets apart the flops named as spares and fails when one of them is on a chain. Its comparison, run again on this run's simulation output (``build/sim/scan``), passed with "10359 scan flops, 80 spares off the chains, 0 not listed". With ``spare_0_1_3_sdfhx1`` written in place of the last stage of ``ring3`` in a copy of the chain list, it failed with "1 spare scan flops on a chain". The simulation itself was not run again. The later own checks and fault runs had not ended when this record was written.
 
 Not checked
 -----------

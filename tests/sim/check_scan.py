@@ -8,6 +8,7 @@ from pathlib import Path
 
 PORTS = [f"core{index}" for index in range(8)] + [f"ring{index}" for index in range(4)]
 MINIMUM_COMPARED = 256
+SPARE = re.compile(r"spare_\d+_\d+_\d+_\w+$")
 
 
 def fail(message):
@@ -119,9 +120,15 @@ def main():
         scan_flops = {re.sub(r"^\\", "", name).strip()
                       for name in re.findall(r"^\s*SDFH\w+\s+(\\\S+\s|\w+)", text, re.M)}
         listed = {stage for stages in chains.values() for stage in stages}
-        unlisted = scan_flops - listed
+        # Spare cells stay off the chains, and their names say what they are
+        spares = {name for name in scan_flops if SPARE.match(name)}
+        if spares & listed:
+            failures += 1
+            print(f"FAIL: {len(spares & listed)} spare scan flops on a chain, "
+                  f"{sorted(spares & listed)[0]} the first", flush=True)
+        unlisted = scan_flops - listed - spares
         unknown = listed - scan_flops
-        print(f"netlist: {len(scan_flops)} scan flops, {len(unlisted)} not listed, "
+        print(f"netlist: {len(scan_flops)} scan flops, {len(spares)} spares off the chains, {len(unlisted)} not listed, "
               f"{len(unknown)} listed stages that are not scan flops", flush=True)
         if unlisted or unknown:
             for name in sorted(unknown)[:5] + sorted(unlisted)[:5]:
