@@ -423,7 +423,13 @@ The latest CORE sink is the clock pin ``wclk`` of the loopback bucket's first re
      spare_0_1_3_sdfhx1
    FAIL: the chain list and the netlist's scan flops differ
 
-The 80 spare ``SDFHx1`` flops are scan flops that belong on no chain, and ``tests/sim/check_scan.py`` did not know them. It now sets apart the flops named as spares and fails when one of them is on a chain. Its comparison, run again on this run's simulation output (``build/sim/scan``), passed with "10359 scan flops, 80 spares off the chains, 0 not listed". With ``spare_0_1_3_sdfhx1`` written in place of the last stage of ``ring3`` in a copy of the chain list, it failed with "1 spare scan flops on a chain". The simulation itself was not run again. The later own checks and fault runs had not ended when this record was written.
+The 80 spare ``SDFHx1`` flops are scan flops that belong on no chain, and ``tests/sim/check_scan.py`` did not know them. It now sets apart the flops named as spares and fails when one of them is on a chain. Its comparison, run again on this run's simulation output (``build/sim/scan``), passed with "10359 scan flops, 80 spares off the chains, 0 not listed". With ``spare_0_1_3_sdfhx1`` written in place of the last stage of ``ring3`` in a copy of the chain list, it failed with "1 spare scan flops on a chain". The simulation itself was not run again. ``sim-netlist-rates`` and every fault run passed, so the run ended with 23 own checks and fault runs passed and 2 failed (``check-clock-tree`` and ``sim-scan``)::
+
+   own checks: 23 passed, 0 open, 2 failed
+
+``signoff run signoff/pbx.toml --release --out build/signoff/release`` then ran on the same build and passed (30 checks, ``record`` among them, since this run's figures are in ``runs/signoff.csv``). ``signoff`` does not read the own checks, so its release bar says nothing about the CORE insertion miss, which keeps release 1.1 from being signed off.
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 12 of 12 on commit 6b06fc0 in 19.7 minutes and on commit ec403e9 in 25.3 minutes.
 
 Not checked
 -----------
