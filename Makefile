@@ -52,9 +52,10 @@ export SPARE_COLUMNS SPARE_CONTROLLER_OFFSET_UM SCAN_ENABLE_LEAF_LOADS SCAN_ENAB
 export INGEST_BAND_PCT MERGE_BAND_PCT RING_BAND_MIN_UM RING_PIN_PITCH_UM OCC_OFFSET_UM TAP_DISTANCE_UM TOP_ROUTING PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS
 export CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_PORT_BUFFER CTS_WIRE_LAYER MACRO_CLOCK_NEAR_UM LEAF_FEED_MAX_UM LEAF_FEED_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CORE_CHAINS RING_CHAINS
 export GRT_ADJUSTMENT SLEW_MARGIN_PCT FILL_CELLS FINAL_FROM CLOCK_PIN_SLEW_PS CLOCK_LEAF_SPAN_UM LAST_SLEW_MARGIN_PCT
+export ECO_CLOCK_MARGIN_PS CLOCK_MACRO_FEED_BUFFER
 
-.PHONY: all synth floorplan scan place cts grt route eco eco_slew eco_last final gds check-floorplan check-floorplan-fault clean-flow
-.PHONY: report-place report-cts report-grt report-route report-eco report-eco_slew report-eco_last report-final
+.PHONY: all synth floorplan scan place cts grt route eco eco_slew eco_last eco_clock final gds check-floorplan check-floorplan-fault clean-flow
+.PHONY: report-place report-cts report-grt report-route report-eco report-eco_slew report-eco_last report-eco_clock report-final
 
 all: gds check-floorplan check-floorplan-fault
 
@@ -68,6 +69,7 @@ route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco_slew: $(BUILD_DIR)/eco_slew.odb
 eco_last: $(BUILD_DIR)/eco_last.odb
+eco_clock: $(BUILD_DIR)/eco_clock.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -150,6 +152,13 @@ $(BUILD_DIR)/eco_last.odb: $(BUILD_DIR)/eco_slew.odb flow/eco_last.tcl flow/repo
 	$(TIME) $(LOGS)/eco_last.time $(OPENROAD) -exit -no_init flow/eco_last.tcl 2>&1 | tee $(LOGS)/eco_last.log; test $${PIPESTATUS[0]} -eq 0
 	$(call report_modes,eco_last)
 
+$(BUILD_DIR)/eco_clock.odb: $(BUILD_DIR)/eco_last.odb flow/eco_clock.tcl flow/report.tcl flow/common.tcl $(SDC_FILES)
+	for pass in edit repair; do \
+	  ECO_CLOCK_PASS=$$pass INSERTION_MAX_PS=$(INSERTION_MAX_PS) $(TIME) $(LOGS)/eco_clock_$$pass.time $(OPENROAD) -exit -no_init flow/eco_clock.tcl 2>&1 \
+	    | tee $(LOGS)/eco_clock_$$pass.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	$(call report_modes,eco_clock)
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
 	$(TIME) $(LOGS)/final.time $(OPENROAD) -exit -no_init flow/final.tcl 2>&1 | tee $(LOGS)/final.log; test $${PIPESTATUS[0]} -eq 0
 	$(call report_modes,final)
@@ -173,7 +182,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	if grep -E '^\[ERROR\]|Traceback' $(LOGS)/gds.log; then exit 1; fi
 	grep -c 'WARNING.*ignored' $(LOGS)/gds.log || true
 
-report-place report-cts report-grt report-route report-eco report-eco_slew report-eco_last report-final: report-%:
+report-place report-cts report-grt report-route report-eco report-eco_slew report-eco_last report-eco_clock report-final: report-%:
 	$(call report_modes,$*)
 
 check-floorplan: $(BUILD_DIR)/place.odb

@@ -78,5 +78,9 @@ FILL_CELLS      ?= $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_A
 CLOCK_PIN_SLEW_PS ?= 60
 CLOCK_LEAF_SPAN_UM ?= 40
 LAST_SLEW_MARGIN_PCT ?= 5
-FINAL_FROM      ?= eco_last
+# Clock ECO: a macro clock pin within this margin of the CORE and RING insertion
+# budget (INSERTION_MAX_PS) gets a feed of its own, from this buffer
+ECO_CLOCK_MARGIN_PS ?= 10
+CLOCK_MACRO_FEED_BUFFER ?= BUFx12_ASAP7_75t_SL
+FINAL_FROM      ?= eco_clock
 GDS_ALLOW_EMPTY ?= fakeregfile.*
