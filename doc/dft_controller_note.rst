@@ -388,7 +388,7 @@ The shift constraints leave ``scan_en`` free and give it the input delay of ever
    * - Figure
      - Release 1.0 layout (``final.spef``), read with the shift constraints of release 1.1
      - First release 1.1 build, ECO stage (``eco.odb``, ``eco.spef``)
-     - Release 1.1 layout (``final.odb``, ``final.spef``)
+     - Release 1.1 layout of c2a60c8 (``final.odb``, ``final.spef``)
    * - ``SE`` pins reached
      - 10,279
      - 10,279
@@ -400,11 +400,11 @@ The shift constraints leave ``scan_en`` free and give it the input delay of ever
    * - Latest arrival from the pin, SS
      - 1,703.3 ps
      - 649.8 ps
-     - 537.9 ps
+     - 538.2 ps
    * - Earliest arrival from the pin, FF
      - 21.7 ps
      - 231.0 ps
-     - 188.8 ps
+     - 188.9 ps
    * - Worst slew at an ``SE`` pin, SS (limit 320 ps)
      - 249.0 ps
      - 381.5 ps
@@ -412,13 +412,13 @@ The shift constraints leave ``scan_en`` free and give it the input delay of ever
    * - Worst setup slack, SS
      - +3,978.0 ps
      - +5,028.5 ps
-     - +5,136.6 ps
+     - +5,135.9 ps
    * - Worst hold slack, FF
      - -21.1 ps
      - +194.1 ps
-     - +138.6 ps
+     - +139.3 ps
 
-The release 1.0 net would have failed hold at FF under the timed shift constraints. The first release 1.1 build had ``BUFx2_ASAP7_75t_R`` leaves with 32 loads under one root, which broke the slew limit at 19 leaves, and no stage repaired them, because the functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone. The release 1.1 layout has stronger leaves and a trunk level, and every ``repair_design`` after placement frees ``scan_en``. The release figures come from the layout of the release build (``runs/release_1_1.rst``). No buffer was added to the tree after the place stage, and at FF the worst slew at an ``SE`` pin is 90.7 ps.
+The release 1.0 net would have failed hold at FF under the timed shift constraints. The first release 1.1 build had ``BUFx2_ASAP7_75t_R`` leaves with 32 loads under one root, which broke the slew limit at 19 leaves, and no stage repaired them, because the functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone. The release 1.1 layout has stronger leaves and a trunk level, and every ``repair_design`` after placement frees ``scan_en``. The release figures come from the release 1.1 sign-off build, whose last stage, ``eco_clock``, moved the tree's figures by less than 1 ps (``runs/release_1_1.rst``). No buffer was added to the tree after the place stage, and at FF the worst slew at an ``SE`` pin is 90.7 ps.
 
 Controller simulation
 ---------------------
