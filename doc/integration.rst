@@ -3,14 +3,14 @@ Ponza-PBX integration
 
 ``pbx`` is one flat hard block in ASAP7, one instance on each of the four dies. It takes primitive records on the north edge, hands the die's own records to the binner on the south edge, takes ring flits from the upstream die on the west edge and sends flits to the downstream die on the east edge. The clock, reset, strap and test pins stand in the middle of the south edge. The block has its own clock controllers and trees, so you bring each clock to its pin and the block distributes it.
 
-Every table of figures names its run in its title. The figures come from the release build, the clean sign-off build by ``make signoff`` whose layout equals that of a clean checkout of commit 5afe395 (``runs/release_build.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. Release 1.1 (``runs/release_1_1.rst``) keeps the pins, the floorplan, the clock structure and the bump plan of release 1.0. Its timing models and abstract are in ``views/``, and the models' margins below come from its layout. The other tables still give the figures of the release 1.0 layout.
+Every table of figures names its run in its title. The figures come from the release 1.1 build, the sign-off build by ``make signoff`` in a clean checkout brought to commit c2a60c8, whose layout is that of release 1.1 with the clock ECO stage (``eco_clock``) added after ``eco_last`` (``runs/release_1_1.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. Release 1.1 keeps the pins, the floorplan, the clock controllers and the bump plan of release 1.0, and the pin positions, the outline and the bump plan below were checked again on the release 1.1 build. Its timing models and abstract are in ``views/``.
 
 Outline and pins
 ----------------
 
 The die is 207.36 x 129.60 um (1.600:1), with the origin at its south-west corner. The core is 203.04 x 125.28 um, inset 2.16 um on every side. Every signal pin stands on the die edge. Pins on the north and south edges are on M5 (0.024 x 0.192 um), pins on the west and east edges on M4 (0.192 x 0.024 um). Within a bus the bits run in order, bit 0 at the west end or the south end.
 
-.. list-table:: Signal pins, ``final.def`` of the release build (layout of 5afe395)
+.. list-table:: Signal pins, ``final.def`` of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
    :widths: 26 8 8 12 46
 
@@ -53,19 +53,19 @@ The die is 207.36 x 129.60 um (1.600:1), with the origin at its south-west corne
      - west
      - M4
      - 224
-     - y 42.252 to 85.212, 0.192 um apart
+     - y 42.252 to 85.212, about 0.192 um apart
    * - ``ring_out_flit[223:0]``
      - east
      - M4
      - 224
-     - y 42.204 to 85.020, 0.192 um apart
+     - y 42.204 to 85.020, about 0.192 um apart
    * - ``ring_error``
      - east
      - M4
      - 1
      - y 85.212
 
-.. list-table:: Pins in the middle of the south edge, ``final.def`` of the release build (layout of 5afe395)
+.. list-table:: Pins in the middle of the south edge, ``final.def`` of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Pins
@@ -96,7 +96,7 @@ Clocks
 
 The port budgets below count from the mean clock arrival at the port registers, so that arrival is the insertion delay that you balance your clock tree against. Your registers that exchange data with the block should see the clock at about that time.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock pin, ``clocks`` figures of ``signoff``, release build (layout of 5afe395)
+.. list-table:: Mean clock arrival at the port registers, from the clock pin, ``clocks`` figures of ``signoff``, release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Clock
@@ -106,23 +106,23 @@ The port budgets below count from the mean clock arrival at the port registers, 
      - FF
    * - ``core_clk``
      - func, capture
-     - 281.8 ps
-     - 220.2 ps
-     - 187.1 ps
+     - 283.9 ps
+     - 222.2 ps
+     - 189.0 ps
    * - ``ring_clk``
      - func, capture
-     - 261.2 ps
-     - 204.7 ps
-     - 174.3 ps
+     - 263.9 ps
+     - 206.8 ps
+     - 176.2 ps
    * - ``scan_clk``
      - shift
-     - 271.6 ps
-     - 212.7 ps
-     - 180.9 ps
+     - 273.8 ps
+     - 214.9 ps
+     - 183.1 ps
 
-Outside its own modes each clock reaches only the controllers' own flops, at 62.3 ps (``core_clk``) and 63.7 ps (``ring_clk``) in shift and 61.6 ps (``scan_clk``) in func and capture, at SS.
+Outside its own modes each clock reaches only the controllers' own flops, at 64.9 ps (``core_clk``) and 62.4 ps (``ring_clk``) in shift and 61.7 ps (``scan_clk``) in func and capture, at SS (``clocks`` figures of the release 1.1 build).
 
-.. list-table:: Clock trees at SS in func and capture, ``check-clock-tree`` on the final database of the release build (layout of 5afe395)
+.. list-table:: Clock trees at SS in func and capture, ``check-clock-tree`` on the final database of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Figure
@@ -130,42 +130,42 @@ Outside its own modes each clock reaches only the controllers' own flops, at 62.
      - ``ring_clk``
      - Budget
    * - Sinks (register-file clock pins among them)
-     - 7,075 (24)
-     - 3,254 (18)
+     - 7,207 (24)
+     - 3,282 (18)
      -
    * - Pin to controller
-     - 68.5 ps
-     - 69.4 ps
+     - 69.9 ps
+     - 68.0 ps
      - 75 ps
    * - Controller output
-     - 107.6 ps
-     - 111.5 ps
+     - 108.6 ps
+     - 110.2 ps
      - 120 ps
    * - Earliest sink
-     - 286.5 ps
-     - 264.4 ps
+     - 286.1 ps
+     - 262.1 ps
      -
    * - Latest sink
-     - 335.8 ps, a flop
-     - 328.6 ps, a register-file clock pin (estimate)
+     - 344.9 ps, a flop
+     - 323.9 ps, a flop
      - 350 ps
    * - Skew over every sink
-     - 49.3 ps
-     - 64.3 ps (estimate)
+     - 58.8 ps
+     - 61.7 ps
      - 80 ps
    * - Skew over the flops alone
-     - 49.3 ps
-     - 49.7 ps
+     - 58.8 ps
+     - 61.7 ps
      -
 
-The latest RING sink is a register-file clock pin, whose capacitance comes from the typical-only model, so its arrival and the RING skew are estimates. Both trees meet the insertion and skew budgets. The CORE tree has five buffer levels below its controller (1 ``BUFx16f``, 2, 4 and 16 ``BUFx12``, 32 ``BUFx16f``) and 318 leaf buffers, 294 ``BUFx8`` on flops and 23 ``BUFx4`` and one ``BUFx8`` on the register-file clock pins. The RING tree has four levels (1 ``BUFx16f``, 2 and 8 ``BUFx12``, 16 ``BUFx16f``) and 157 leaf buffers, 139 ``BUFx8`` on flops and 15 ``BUFx8``, 2 ``BUFx4`` and one ``BUFx12`` on the register-file clock pins. Every tree buffer is SLVT (``final_func.clock_structure.txt``). At TT the controllers' own flops see a clock slew of 21.9 ps and no clock pin exceeds the 60 ps limit. The worst flop clock pin sees 37.6 ps (the first stage of the RING reset synchronizer) and the worst register-file clock pin 54.4 ps (estimate), in ``signoff``'s timing of the release build.
+The earliest and the latest sink of both trees are flops. The register-file clock pins, whose arrival is an estimate because their capacitance comes from the typical-only model, lie 2.6 to 33.6 ps after the mean flop in the CORE tree and from 8.1 ps before to 38.2 ps after it in the RING tree. Both trees meet the insertion and skew budgets. The CORE tree has five buffer levels below its controller (1 ``BUFx16f``, 2, 4 and 16 ``BUFx12``, 32 ``BUFx16f``) and 324 leaf buffers, 300 ``BUFx8`` on flops and 23 ``BUFx4`` and one ``BUFx8`` on the register-file clock pins. The clock ECO stage added one ``BUFx12`` on the fifth level. It stands beside the driver of ``clknet_5_19__leaf_core_clock_root`` and feeds the clock buffers of three register-file clock pins alone (``wclk`` and ``rclk`` of the loopback bucket's first register file and ``rclk`` of ingress queue 2's third). The RING tree has four levels (1 ``BUFx16f``, 2 and 8 ``BUFx12``, 16 ``BUFx16f``) and 158 leaf buffers, 140 ``BUFx8`` on flops and 14 ``BUFx8``, 2 ``BUFx4``, one ``BUFx12`` and one ``BUFx16f`` on the register-file clock pins. Every tree buffer is SLVT (``final_func.clock_structure.txt`` and ``final.def``). At TT the controllers' own flops see a clock slew of at most 19.1 ps and no flop clock pin exceeds the 60 ps limit. The worst flop clock pin sees 43.8 ps (``ring_out_flit[222]``, an output register on the east edge). The worst register-file clock pin, the ``rclk`` of bucket 2's third register file, sees 62.2 ps (estimate), over the limit (see the open items). These slews come from ``signoff``'s timing of the release 1.1 build.
 
 Port budgets
 ------------
 
 Each budget is the delay that the path outside the block may take, counted from the clock edge at the block's mean port register arrival. An input may arrive up to that budget after the edge and must not change before it. An output is valid that long before the next edge and does not change before the edge. The block assumes every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. Capture is timed exactly as func.
 
-.. list-table:: Port budgets (constraints) and worst slack at the ports in func, ``signoff`` timing of the release build (layout of 5afe395)
+.. list-table:: Port budgets (constraints) and worst slack at the ports in func, ``signoff`` timing of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
    :widths: 26 8 12 20 17 17
 
@@ -179,58 +179,58 @@ Each budget is the delay that the path outside the block may take, counted from 
      - north
      - ``core_clk``
      - 350 ps
-     - +277.0 ps
-     - +13.7 ps
+     - +291.5 ps
+     - +13.1 ps
    * - ``prim_ready`` (out)
      - north
      - ``core_clk``
      - 350 ps
-     - +320.1 ps
-     - +73.4 ps
+     - +304.3 ps
+     - +78.3 ps
    * - ``bin_ready`` (in)
      - south
      - ``core_clk``
      - 400 ps
-     - +19.4 ps
-     - +18.1 ps
+     - +41.6 ps
+     - +16.3 ps
    * - ``bin_valid``, ``bin_data`` (out)
      - south
      - ``core_clk``
      - 400 ps
-     - +230.9 ps
-     - +44.3 ps
+     - +242.2 ps
+     - +40.1 ps
    * - ``ring_in_flit`` (in)
      - west
      - ``ring_clk``
      - 500 ps
-     - +225.0 ps
-     - +11.2 ps
+     - +182.4 ps
+     - +11.8 ps
    * - ``ring_out_flit``, ``ring_error`` (out)
      - east
      - ``ring_clk``
      - 500 ps
-     - +91.6 ps
-     - +44.9 ps
+     - +77.2 ps
+     - +42.3 ps
    * - ``scan_core_in`` / ``scan_core_out``
      - south
      - ``core_clk``
      - 350 ps
-     - +261.9 / +272.1 ps
-     - +16.6 / +59.7 ps
+     - +267.2 / +261.0 ps
+     - +15.5 / +51.7 ps
    * - ``scan_ring_in`` / ``scan_ring_out``
      - south
      - ``ring_clk``
      - 500 ps
-     - +198.9 / +239.6 ps
-     - +19.0 / +67.8 ps
+     - +155.1 / +242.4 ps
+     - +13.6 / +68.0 ps
    * - ``core_rst_n``, ``ring_rst_n``, ``scan_trigger``, ``die_id``
      - south
      - none
      - 888 ps bound inside, no hold
-     - +729.2, +778.5, +812.1, +45.5 ps
+     - +724.0, +756.9, +814.6, +49.5 ps
      -
 
-``bin_ready`` has the least margin, 19.4 ps, so the binner must drive it within its 400 ps and no later. In shift every port is timed against ``scan_clk`` with 4 ns outside instead, which the tester timing in ``doc/dft_controller_note.rst`` turns into windows at the pins.
+``bin_ready`` has the least setup margin, 41.6 ps, so the binner must drive it within its 400 ps and no later. In shift every port is timed against ``scan_clk`` with 4 ns outside instead, which the tester timing in ``doc/dft_controller_note.rst`` turns into windows at the pins.
 
 Resets
 ------
@@ -289,11 +289,11 @@ Both kinds need a source die other than the destination, cost no credit and earn
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are the M9 straps of each net. In the release build these are 34 straps per net, 2 um wide on a 6 um pitch, from y 2.151 to 127.449 um, the ``VDD`` straps centred at x 6.16 + 6 k um and the ``VSS`` straps at x 3.16 + 6 k um (k from 0 to 33). Take them from the LEF (``views/pbx.lef``) and the feed points from ``signoff/pbx.power.toml``.
+The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are the M9 straps of each net. In the release 1.1 build (``final.def``) these are 34 straps per net, 2 um wide on a 6 um pitch, from y 2.151 to 127.449 um, the ``VDD`` straps centred at x 6.16 + 6 k um and the ``VSS`` straps at x 3.16 + 6 k um (k from 0 to 33). Take them from the LEF (``views/pbx.lef``) and the feed points from ``signoff/pbx.power.toml``.
 
-The package feeds each rail from bumps on a 40 um square pitch, the ``VSS`` grid offset from the ``VDD`` grid by 20 um in x and in y. ``scripts/power_sources.py`` centres both grids on the die and feeds each bump along the M9 straps of its net under a 20 um pad, at points 1 um apart. ``make power-sources`` writes these feed points to ``signoff/pbx.power.toml``, which the IR drop check of ``signoff`` reads.
+The package feeds each rail from bumps on a 40 um square pitch, the ``VSS`` grid offset from the ``VDD`` grid by 20 um in x and in y. ``scripts/power_sources.py`` centres both grids on the die and feeds each bump along the M9 straps of its net under a 20 um pad, at points 1 um apart. ``make power-sources`` writes these feed points to ``signoff/pbx.power.toml``, which the IR drop check of ``signoff`` reads. In the release 1.1 build ``check-power-sources`` found the committed feed points equal to those that ``final.def`` gives.
 
-.. list-table:: Bumps over the block, ``make power-sources`` on ``final.def`` of the release build (layout of 5afe395)
+.. list-table:: Bumps over the block, ``check-power-sources`` on ``final.def`` of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Rail
@@ -313,28 +313,28 @@ Your bump array must put the bumps of each rail at these positions over the bloc
 
 The block's share of the IR drop limit is 2% per rail at SS (12.6 mV at 0.63 V), measured from ideal supplies at the feed points. The drop in the bumps, the package and any grid of yours above M9 adds to it and must come out of the chip's own budget.
 
-.. list-table:: Power and static IR drop at SS on the workload, ``signoff`` of the release build (layout of 5afe395)
+.. list-table:: Power and static IR drop at SS on the workload, ``signoff`` of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Power
-     - 149.6 mW (estimate), of which 123.7 mW in the register files and 7.4 mW in the clock
+     - 150.0 mW (estimate), of which 123.7 mW in the register files and 7.5 mW in the clock
      -
    * - Static drop, ``VDD``
      - 0.87%, 5.5 mV (estimate)
      - 2%
    * - Static drop, ``VSS``
-     - 0.84%, 5.3 mV (estimate)
+     - 1.04%, 6.5 mV (estimate)
      - 2%
 
-The worst drop on both rails lies at a register file of ingress queue 0. The register files' power comes from their typical-only Liberty alone, about 5.9 mW each at the workload, so power and drop are estimates. Both rails stay under half the limit.
+The worst drop on ``VDD`` lies at a register file of ingress queue 0, and on ``VSS`` at a buffer of the RING clock tree (``clkbuf_3_2_0_ring_clock_root``, at x 50.76, y 70.2 um). The register files' power comes from their typical-only Liberty alone, about 5.9 mW each at the workload, so power and drop are estimates. ``VDD`` stays under half the limit, and ``VSS`` lies just above it.
 
 Routing layers
 --------------
 
-.. list-table:: Layers, ``flow/floorplan.tcl``, ``flow/config.mk`` and the wire lengths of ``signoff``, release build (layout of 5afe395)
+.. list-table:: Layers, ``flow/floorplan.tcl``, ``flow/config.mk`` and the wire lengths of ``signoff``, release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Layer
@@ -344,22 +344,22 @@ Routing layers
      - pin access only
      - follow-pin rails
    * - M2
-     - 115,673 um
+     - 116,324 um
      - follow-pin rails
    * - M3
-     - 145,691 um
+     - 148,844 um
      -
    * - M4
-     - 131,791 um, west and east pins, register-file pins
+     - 136,196 um, west and east pins, register-file pins
      -
    * - M5
-     - 50,929 um, north and south pins
+     - 54,980 um, north and south pins
      - 0.12 um straps every 5.4 um, every 1.35 um over the register files
    * - M6
-     - 91,611 um
+     - 92,974 um
      - 0.288 um straps every 5.4 um, every 2.7 um over the register files
    * - M7
-     - 11,979 um
+     - 12,823 um
      - 0.544 um straps every 10.8 um, every 5.4 um over the register files
    * - M8
      - none
@@ -377,7 +377,7 @@ Each mode has a late and an early Liberty model of ``pbx`` at each corner (``vie
 
 The models bound the block's timing as ``signoff`` times it, with the 5% OCV derate, the 10% derate of the register files, the extracted SPEF and propagated clocks, one corner at a time. Every figure counts from the clock edge at the block's clock pin and includes the block's own tree. At every one of the 935 signal pins a setup or hold requirement is no smaller than the flat one, a latest clock-to-output no earlier and an earliest one no later than the flat arrival, with 4 fF on each output. Each arc also bounds the same timing without the driving cell that the constraints put on the clock ports, so the arcs stay bounds when your clock driver takes its place. ``make views`` compares both models with the flat timing at every port, from the Liberty text and from OpenSTA at a stand-in top level that reads the pair with ``-max`` and ``-min``, and fails on any arc that is kinder.
 
-.. list-table:: Smallest margin of the models over the flat timing at any port, ps, ``make views`` in the release 1.1 build (layout of 9bc9141)
+.. list-table:: Smallest margin of the models over the flat timing at any port, ps, ``make views`` in the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Figure
@@ -461,13 +461,13 @@ Hand-off files
 
 The committed mode files take ``at_mean_arrival`` from the ``signoff`` installation (``/opt/signoff/sdc.tcl``).
 
-``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files were written by ``make views-update`` from the release build's layout (layout of 5afe395, ``runs/handoff_views.rst``). The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
+``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files were written by ``make views`` from the release 1.1 layout (layout of c2a60c8), and ``signoff``'s ``rebuilt`` check of the release 1.1 build held them equal to its own rebuild (19 of 19 items). The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
 
 Open items
 ----------
 
-``signoff`` gives the release build ``SIGNOFF PASS``, with 29 checks passed and none failed. Five checks had nothing to judge (``frozen``, ``antenna``, ``levels``, ``faults`` and ``record``). The block is signed off, release 1.0 (commit 5afe395), and no miss remains that affects integration.
+``signoff`` gives the release 1.1 build ``SIGNOFF PASS``, with 29 checks passed and none failed. Five checks had nothing to judge (``frozen``, ``antenna``, ``levels``, ``faults`` and ``record``). The worst setup slack is +10.6 ps, in func and capture at SS from ``u_merge.buffer_tag[16]`` to ``u_merge.u_compare.older[5]``, and the worst hold slack +9.8 ps at FF. The worst data pin slew is 293.4 ps at SS and 307.4 ps at FF, against 320 ps.
 
-The build includes the slew ECO stage. It split three RING leaves into 2, 2 and 3 leaves by span, upsized 16 macro clock buffers and repaired hold again on its own extraction, so the clock pin slew and the data pin slew of the closure pass are met. The last slew ECO stage (``eco_last``) then buffered the one net that still read over the limit on the slew ECO's extraction (320.6 ps at ``_56799_/A`` against 320 ps, net ``_10001_`` from the scan flop ``u_ingest.stage4_entry[167]``) and routed two nets again. The worst data pin slew at SS is now 315.5 ps.
+Of the project's own checks in ``make signoff``, every check of the layout, every simulation and every fault run passed (25 of 25). ``check-clock-tree`` passes with 344.9 ps of CORE insertion against 350 ps, where the release 1.1 layout before the clock ECO stage read 354.1 ps at a register-file clock pin (``runs/release_1_1.rst``, section Own checks). ``sim-scan`` shifts all 12 chains as listed and finds the 80 spare scan flops off the chains. The fault run of the scan simulation (``make sim-scan-fault``) fails on its fault as it must, with 358 wrong bits on ``ring2``, and the fault run of the netlist simulation (``make sim-netlist-rates-fault``) fails on its swapped ``ring_out_flit`` bits as it must.
 
-Of the project's own checks in ``make signoff``, every check of the layout, every simulation and every fault run passed (22 of 22). The fault run of the scan simulation (``make sim-scan-fault``) now fails on its fault as it must, with 358 wrong bits on ``ring2``, and the fault run of the netlist simulation (``make sim-netlist-rates-fault``) failed on its swapped ``ring_out_flit`` bits as it must.
+One miss remains inside the block. The ``rclk`` pin of bucket 2's third register file (``g_bucket[2].u_bucket.g_bucket_store.u_store.g_slice[2].u_macro``) sees 62.2 ps of clock slew at TT (estimate), against the 60 ps limit. ``signoff``'s ``clocks`` check counts the clock pins of the 10,491 flops only and leaves it out.

@@ -41,9 +41,9 @@ The sessions ran two at a time with two threads each (``VIEWS_JOBS=2 VIEWS_THREA
 Models against the flat timing
 ------------------------------
 
-The committed models and abstract now come from the release 1.1 layout. ``make views`` in the release 1.1 build (``runs/release_1_1.rst``) compared 30,534 figures of the 9 sessions and passed, and the run's abstract and 18 models were copied into ``views/`` (commit b0eddf3). The figures in the rest of this record, below the table, are from the release 1.0 layout, on which the same comparison passed with 30,504 figures. Each row gives the smallest margin of the models over the signed-off flat timing at any port of the mode and corner, positive where the model is the stricter. Every figure is rounded outward by 1 fs, which is the smallest margin that remains.
+The committed models and abstract now come from the release 1.1 layout. ``make views`` in the release 1.1 build (``runs/release_1_1.rst``) compared 30,534 figures of the 9 sessions and passed, and the run's abstract and 18 models were copied into ``views/`` (commit b0eddf3). The clock ECO then changed the layout, and ``make views`` on its layout passed the same comparison, whose models are committed at c2a60c8. The table gives that run's margins, which differ from those of the layout before the ECO by at most 0.001 ps. The figures in the rest of this record, below the table, are from the release 1.0 layout, on which the same comparison passed with 30,504 figures. Each row gives the smallest margin of the models over the signed-off flat timing at any port of the mode and corner, positive where the model is the stricter. Every figure is rounded outward by 1 fs, which is the smallest margin that remains.
 
-.. list-table:: Smallest margin over the flat timing, ps, ``compare.txt`` of ``make views`` in the release 1.1 build (layout of 9bc9141)
+.. list-table:: Smallest margin over the flat timing, ps, ``compare.txt`` of ``make views`` in the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Mode and corner
@@ -75,11 +75,11 @@ The committed models and abstract now come from the release 1.1 layout. ``make v
      - 0.001
      - 0.001
      - 0.004
-     - 2.634
+     - 2.633
      - 0.001 / 2.549
      - 0.001
    * - shift SS
-     - 5.665
+     - 5.664
      - 0.001
      - 0.001
      - 0.008
@@ -123,7 +123,7 @@ The committed models and abstract now come from the release 1.1 layout. ``make v
      - 0.001
      - 0.001
      - 0.004
-     - 2.634
+     - 2.633
      - 0.001 / 2.549
      - 0.001
 

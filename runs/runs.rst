@@ -115,6 +115,15 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - 0
      - 0
      - 8,011
+   * - Release 1.1 build with the clock ECO, ``make signoff``
+     - the same checkout at c2a60c8 from eco_clock
+     - ``SIGNOFF PASS``, own checks 25 of 25, ``--release`` passed
+     - +10.6 / +33.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,014
 
 Records:
 
@@ -126,7 +135,7 @@ Records:
 - ``closure_studies.rst``: the drop of each power grid tried on the first pass's database, and the cause of the 10 ps between the flow's and ``signoff``'s port paths.
 - ``closure_pass.rst``: the second whole sign-off run, with the new grid, trees and repairs, and the slew ECO stage that followed it.
 - ``release_build.rst``: the clean run that signs the design off (``SIGNOFF PASS``), with the last slew ECO stage, and the layout picture ``final.png``.
-- ``release_1_1.rst``: the two release 1.1 builds with spare cells, the scan enable tree and the exception counts, the fixes of the tree and the ECO routes, the sign-off run and the CORE insertion miss, with the worst path picture ``release_1_1.png``.
+- ``release_1_1.rst``: the two release 1.1 builds with spare cells, the scan enable tree and the exception counts, the fixes of the tree and the ECO routes, the first sign-off run and its CORE insertion miss, the clock ECO and the release sign-off run, with the worst path picture ``release_1_1.png``.
 - ``handoff_views.rst``: the hand-off views, the late and early timing models and their comparison with the flat timing at every port.
 - ``netlist_rates.rst``: the link rates and the pass-through on a routed netlist.
 - ``protocol_models_run.rst``: a ``make model`` run of both Murphi models.
