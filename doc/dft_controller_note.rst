@@ -3,7 +3,7 @@ Ponza-PBX clock controllers and scan
 
 Each fast clock of ``pbx`` reaches its tree through an on-chip clock controller, ``pbx_occ`` in ``rtl/pbx_occ.sv``. ``u_core_occ`` takes ``core_clk`` and drives the CORE tree, ``u_ring_occ`` takes ``ring_clk`` and drives the RING tree, and both take ``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_trigger`` straight from the pins. Their clock gates and OR gates are fixed 4.32 um west and east of the die centre, in the ring band, at the roots of the two trees. The block has full scan with 12 chains, eight in the CORE domain and four in the RING domain, and each chain is shifted by ``scan_clk`` through the controller of its own domain.
 
-Every table of figures names its run in its title. The figures come from the release build, the clean sign-off build by ``make signoff`` whose layout equals that of a clean checkout of commit 5afe395 (``runs/release_build.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate.
+Every table of figures names its run in its title. The figures come from the release 1.1 build, the clean sign-off build by ``make signoff SIGNOFF_ARGS=--record`` whose layout equals that of a clean checkout of commit c2a60c8 (Release 1.1 build, ``runs/release_1_1.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate.
 
 Controller
 ----------
@@ -139,7 +139,7 @@ Scan chains
 
 The scan stage (``flow/scan.tcl``) swaps every plain flop outside the controllers and the reset synchronizers for the ``SDFHx*`` scan flop of the same drive and flavour, and stitches each domain into equal strips from west to east. ``scan_en`` drives every ``SE`` pin. ``SDFHx*`` has only a ``QN`` output and ``QN`` feeds the next ``SI``, so every stage inverts. A chain of odd length therefore delivers the inverse of what you shifted in. The order of the flops on each chain is in ``build/pbx/scan_chains.txt`` of each build (``make scan``), and the scan ports stand in the middle of the south edge.
 
-.. list-table:: Chains of the release build, layout of 5afe395 (``scan_chains.txt``)
+.. list-table:: Chains of the release 1.1 build (layout of c2a60c8), from ``scan_chains.txt``
    :header-rows: 1
 
    * - Chain
@@ -221,9 +221,9 @@ The scan stage (``flow/scan.tcl``) swaps every plain flop outside the controller
      - 808
      - true
 
-The chains hold 10,279 scan flops, 7,047 in the CORE domain and 3,232 in the RING domain. ``core0`` and ``ring0`` are the westmost strips. No chain mixes the two trees, and no chain ends on the first stage of a synchronizer. ``check-chains`` judges these rules on the final DEF, and ``sim-scan`` shifts a pattern through all 12 chains of the final netlist with both PLLs running.
+The chains hold 10,279 scan flops, 7,047 in the CORE domain and 3,232 in the RING domain, and their lengths are those of release 1.0. The final netlist holds 10,359 scan flops. The other 80 are the spare ``SDFHx1`` flops of release 1.1, which are on no chain. ``core0`` and ``ring0`` are the westmost strips. No chain mixes the two trees, and no chain ends on the first stage of a synchronizer. ``check-chains`` judges these rules on the final DEF, and ``sim-scan`` shifts a pattern through all 12 chains of the final netlist with both PLLs running.
 
-.. list-table:: Scan shift simulation, ``make sim-scan`` on the final netlist of the release build (layout of 5afe395)
+.. list-table:: Scan shift simulation, ``make sim-scan`` on the final netlist of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Chains
@@ -247,12 +247,12 @@ The chains hold 10,279 scan flops, 7,047 in the CORE domain and 3,232 in the RIN
      - 673
      - 0
 
-The run shifts 1,481 cycles, and each tree saw all 1,481 ``scan_clk`` edges. ``make sim-scan`` took 205 s. The method and its deliberate fault are in ``runs/own_checks_simulation.rst``. In the release build the fault run (``make sim-scan-fault``) drops the last stage of ``ring2`` from the chain list and failed as it must, with ``ring2`` listed at 807 stages, measured at 808 and 358 of 674 compared bits wrong.
+The run shifts 1,481 cycles, and each tree saw all 1,481 ``scan_clk`` edges. Its netlist comparison found 10,359 scan flops, 80 spares off the chains and none unlisted. ``make sim-scan`` took 346 s. The method and its deliberate fault are in ``runs/own_checks_simulation.rst``. In the release 1.1 build the fault run (``make sim-scan-fault``) drops the last stage of ``ring2`` from the chain list and failed as it must, with ``ring2`` listed at 807 stages, measured at 808 and 358 of 674 compared bits wrong, and with the dropped flop reported as not listed.
 
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Sequential cells off the chains, ``check-chains`` on the release build (layout of 5afe395)
+.. list-table:: Sequential cells off the chains, ``check-chains`` on the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
    :widths: 36 10 54
 
@@ -273,24 +273,24 @@ Flops off the chains
      - They carry ``core_rst_n`` and ``ring_rst_n`` into both domains and must keep doing so in every mode.
    * - Spare flops (``spare_*``: 80 ``SDFHx1``, 40 ``DFFHQNx1``, 40 ``DFFASRHQNx1``)
      - 160
-     - spare. They hold no state of the design, and their inputs other than the clock are tied and their outputs open, so that a metal-only change can take them (``flow/README.rst``).
+     - Listed as ``spare``. They hold no state of the design, and their inputs other than the clock are tied and their outputs open, so that a metal-only change can take them (``flow/README.rst``).
 
 The register files (21 macros) have no scan access either. Faults inside the controllers and the reset synchronizers are not reached through the chains. The controller simulation below covers the controllers' function, and the testbench's ``scan`` run checks that both trees are clocked in shift and capture.
 
-The register that holds the CORE reset one cycle after its synchronizer (``core_reset``) is a scan flop, on ``core1`` at position 229 in the release build. A pattern that loads it with 1 resets the CORE logic on the first capture pulse.
+The register that holds the CORE reset one cycle after its synchronizer (``core_reset``) is a scan flop, on ``core1`` at position 229 in the release 1.1 build. A pattern that loads it with 1 resets the CORE logic on the first capture pulse.
 
 Shift timing
 ------------
 
 ``constraints/pbx_shift.sdc`` times every port against ``scan_clk`` at 10 ns (100 MHz), with 200 ps of setup uncertainty. The scan and functional inputs have an input delay of 0 to 4 ns and every output an output delay of 0 to 4 ns, counted from the mean ``scan_clk`` arrival at the port registers. The resets, ``scan_trigger`` and ``die_id`` keep their 888 ps bound. At the pins this gives the tester the windows below. Hold the functional inputs steady while shifting.
 
-.. list-table:: Tester timing in shift, from ``pbx_shift.sdc`` and the ``clocks`` figures of ``signoff``, release build (layout of 5afe395)
+.. list-table:: Tester timing in shift, from ``pbx_shift.sdc`` and the ``clocks`` figures of ``signoff``, release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Item
      - Value
    * - Mean ``scan_clk`` arrival at the port registers, SS / TT / FF
-     - 271.6 / 212.7 / 180.9 ps
+     - 273.8 / 214.9 / 183.1 ps
    * - Change ``scan_core_in``, ``scan_ring_in`` and the functional inputs
      - 0.27 to 4.18 ns after a rising edge of ``scan_clk`` at its pin
    * - Strobe ``scan_core_out``, ``scan_ring_out`` and the functional outputs
@@ -300,23 +300,23 @@ Shift timing
 
 The input window runs from the SS arrival to 4 ns after the FF arrival. The output window runs from 6 ns after the SS arrival to the FF arrival at the next edge.
 
-.. list-table:: Shift slack, release build (layout of 5afe395)
+.. list-table:: Shift slack, release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - Worst setup slack of ``scan_clk`` paths, SS
-     - +5,364.8 ps
+     - +5,140.8 ps, from ``scan_en`` to an ``SE`` pin
      - flow report ``final_shift.timing.txt``
    * - Worst hold slack at a scan input (``SI``), FF
      - +10.0 ps
      - ``signoff`` timing, shift at FF
    * - Worst hold slack in shift, FF
-     - +10.0 ps at that scan input, +10.2 ps at a register-file input (estimate)
+     - +9.8 ps at a register-file input (estimate), +10.0 ps at that scan input
      - ``signoff`` timing, shift at FF
    * - Shift hold buffers added after routing
-     - 48 in the ECO, 35 in the slew ECO
+     - 117 in the ECO, 28 in the slew ECO, none in the clock ECO, which repairs functional hold only
      - flow logs ``eco_shift.log`` and ``eco_slew_shift.log``
 
 Capture timing
@@ -359,19 +359,19 @@ Capture timing
      - disabled
      - The scan gate is shut outside shift.
 
-.. list-table:: Capture slack, ``signoff`` timing of the release build (layout of 5afe395)
+.. list-table:: Capture slack, ``signoff`` timing of the release 1.1 build (layout of c2a60c8)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst setup slack, SS
-     - +7.1 ps, ``u_merge.buffer_tag`` to the merge's tag compare register (``u_merge.u_compare.older``)
+     - +10.6 ps, ``u_merge.buffer_tag`` to the merge's tag compare register (``u_merge.u_compare.older``)
    * - Worst hold slack, FF
-     - +10.0 ps at a scan input (``SI``), +10.2 ps at a register-file input (estimate)
+     - +9.8 ps at a register-file input (estimate), +10.0 ps at a scan input (``SI``)
 
 Two consequences for pattern generation follow from the table.
 
-- The first stages of the synchronizers capture from the other domain with no defined phase. In the release build 114 of them are on chains, 57 in each domain. Treat them as unknown after the first capture pulse, and their second stages as unknown after the second.
+- The first stages of the synchronizers capture from the other domain with no defined phase. In the release 1.1 build 114 of them are on chains, 57 in each domain. Treat them as unknown after the first capture pulse, and their second stages as unknown after the second.
 - The register files are not scanned and are written and read at speed. Treat their read data as unknown unless the pattern writes the word earlier in the same pair.
 
 Scan enable
@@ -418,7 +418,7 @@ The shift constraints leave ``scan_en`` free and give it the input delay of ever
      - +194.1 ps
      - +139.3 ps
 
-The release 1.0 net would have failed hold at FF under the timed shift constraints. The first release 1.1 build had ``BUFx2_ASAP7_75t_R`` leaves with 32 loads under one root, which broke the slew limit at 19 leaves, and no stage repaired them, because the functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone. The release 1.1 layout has stronger leaves and a trunk level, and every ``repair_design`` after placement frees ``scan_en``. The release figures come from the release 1.1 sign-off build, whose last stage, ``eco_clock``, moved the tree's figures by less than 1 ps (``runs/release_1_1.rst``). No buffer was added to the tree after the place stage, and at FF the worst slew at an ``SE`` pin is 90.7 ps.
+The release 1.0 net would have failed hold at FF under the timed shift constraints. The first release 1.1 build had ``BUFx2_ASAP7_75t_R`` leaves with 32 loads under one root, which broke the slew limit at 19 leaves, and no stage repaired them, because the functional constraints hold ``scan_en`` constant and the resizer leaves a constant net alone. The release 1.1 layout has stronger leaves and a trunk level, and every ``repair_design`` after placement frees ``scan_en``. The release figures come from the release 1.1 sign-off build, whose last stage, ``eco_clock``, moved the tree's figures by less than 1 ps (``runs/release_1_1.rst``). No buffer was added to the tree after the place stage, and at FF the worst slew at an ``SE`` pin is 90.7 ps. ``signoff``'s shift timing of the same build, which is what signs these paths off, reads +5,141.4 ps of setup at SS and +136.6 ps of hold at FF at the same ``SE`` pins. The session of ``make report-scan-enable`` differs from it by up to 5.5 ps, and the cause was not traced.
 
 Controller simulation
 ---------------------
@@ -427,7 +427,7 @@ Controller simulation
 
 It walks every mode change in both directions at five ``scan_clk`` phases, then func, shift, capture, shift and func 16 times at four ``scan_clk`` offsets and four PLL phases with four triggers in each capture, then cuts pairs short with a mode change, and ends with ``scan_clk`` stopped in func and capture.
 
-.. list-table:: Controller runs of the release build, layout of 5afe395 (``make occ`` and ``make occ-netlist`` in ``make signoff``)
+.. list-table:: Controller runs of the release 1.1 build (layout of c2a60c8), ``make occ`` and ``make occ-netlist`` in ``make signoff``
    :header-rows: 1
 
    * - Controller
@@ -449,19 +449,19 @@ It walks every mode change in both directions at five ``scan_clk`` phases, then 
      - 0.500 / 0.500 ns
      - 4 / 4
    * - ``u_core_occ`` of ``final.v``
-     - 24 registers and clock gates, 47 gates
+     - 24 registers and clock gates, 42 gates
      - 3,992
      - 224 of 224
      - 0.444 / 0.445 ns
      - 4 / 3
    * - ``u_ring_occ`` of ``final.v``
-     - 24 registers and clock gates, 46 gates
+     - 24 registers and clock gates, 42 gates
      - 3,961
      - 224 of 224
      - 0.500 / 0.500 ns
      - 4 / 3
 
-All eight runs passed with 343 checks each. ``make occ`` took 1 s and ``make occ-netlist`` 3 s, because Verilator reused the models that an earlier ``make signoff`` in the same checkout had built. The shortest phases are the PLL's own, so no mode change shortened a pulse. ``make occ-fault`` and ``make occ-netlist-fault`` run the testbench on a controller that opens the PLL gate as soon as shift ends, on one that loads three pulses per trigger and on a cut with the PLL gate held open, and pass only when the testbench fails on each.
+All eight runs passed with 343 checks each. ``make occ`` took 1 s and ``make occ-netlist`` 4 s, because Verilator reused the models that an earlier ``make signoff`` in the same checkout had built. The shortest phases are the PLL's own, so no mode change shortened a pulse. ``make occ-fault`` and ``make occ-netlist-fault`` run the testbench on a controller that opens the PLL gate as soon as shift ends, on one that loads three pulses per trigger and on a cut with the PLL gate held open, and pass only when the testbench fails on each.
 
 The simulations are zero-delay, so a runt that only real gate delays would make, and the clock gates' own timing, are left to timing analysis (``pulse_width`` and the clock gating checks of ``signoff``). The cut stops at the OR gate and does not include the trees. The testbench waits 30 ns in capture before its first trigger, so a trigger that comes too soon after ``scan_en`` falls is not exercised.
 
