@@ -489,7 +489,7 @@ The release sign-off run (layout of ``eco_clock``, commit c2a60c8) ended ``SIGNO
 
 ``check-clock-tree`` read 344.9 ps of CORE insertion (the latest sink is now a flop, and the register file clock pins lie 2.6 to 33.6 ps after the mean flop) and 323.9 ps of RING insertion, with 58.8 and 61.7 ps of skew. ``sim-scan`` shifted a pattern through all 12 chains of the final netlist and read "10359 scan flops, 80 spares off the chains, 0 not listed". ``check-routed-layout`` read 53.9% utilization and ``check-slvt`` 790 of 54,866 cells (1.4%). ``signoff run signoff/pbx.toml --release --out build/signoff/release`` then ran on the same build with ``signoff/pending`` empty and passed (30 checks, ``record`` among them, since this run's figures are in ``runs/signoff.csv``).
 
-CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 12 of 12 on commit 6b06fc0 in 19.7 minutes, on commit ec403e9 in 25.3 minutes and on commit c2a60c8 in 25.3 minutes.
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 12 of 12 on commit 6b06fc0 in 19.7 minutes, on commit ec403e9 in 25.3 minutes, on commit c2a60c8 in 25.3 minutes (beside the release sign-off run) and on commit 077150d in 15.8 minutes.
 
 Not checked
 -----------
