@@ -124,8 +124,11 @@ set_false_path -hold -from $quiet_inputs
 # Clock domain crossings
 # Every crossing ends on a synchronizer's first stage: Gray pointers, flush
 # states and requests of the two-clock FIFOs, and the controllers' grant and
-# gate state. Each is bounded to the capturing period, at most one ring
-# period, so the pointer bits arrive within one cycle of each other.
+# gate state. A Gray pointer stays coherent only while its bits arrive within
+# one period of the launching clock. -ignore_clock_latency leaves out the
+# launching tree's skew, so each crossing is bounded to the launching period,
+# at most one ring period, less the 80 ps skew target.
+set crossing_skew 80.0
 proc first_stages_of {clock} {
   set stages {}
   foreach cell [all_registers -cells -clock $clock] {
@@ -143,11 +146,11 @@ foreach capture $crossing_clocks {
   if {[llength $stages] == 0} {
     continue
   }
-  set bound [expr {min([get_property [get_clocks $capture] period], 1000.0)}]
   foreach launch $crossing_clocks {
     if {$launch == $capture} {
       continue
     }
+    set bound [expr {min([get_property [get_clocks $launch] period], 1000.0) - $crossing_skew}]
     # Crossing into a synchronizer, bounded and without hold
     set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $stages
     # Crossing into a synchronizer, bounded and without hold

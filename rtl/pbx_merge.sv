@@ -29,8 +29,13 @@ module pbx_merge
   logic [SOURCES-1:0]    head_reserved;
   logic [ENTRY_BITS-1:0] head_data [SOURCES];
   logic [SOURCES-1:0]    buffer_record;
+  logic [SOURCES-1:0]    buffer_watermark;
   logic [TAG_BITS-1:0]   buffer_tag [SOURCES];
   logic [SOURCES-1:0]    advance;
+  logic [SOURCES-1:0]    skip;
+  logic [SOURCES-1:0]    mark_ahead;
+  logic [SOURCES-1:0]    mark_write;
+  logic [TAG_BITS-1:0]   mark_tag [SOURCES];
   logic [TAG_BITS-1:0]   head_tag [SOURCES];
   logic [SOURCES-1:0]    mark_update;
   logic [SOURCES-1:0]    mark_valid;
@@ -66,11 +71,15 @@ module pbx_merge
       .head_reserved(head_reserved[source]),
       .head_data(head_data[source]),
       .buffer_record(buffer_record[source]),
+      .buffer_watermark(buffer_watermark[source]),
       .buffer_tag(buffer_tag[source]),
-      .advance(advance[source])
+      .advance(advance[source]),
+      .skip(skip[source]),
+      .mark_ahead(mark_ahead[source])
     );
 
     assign head_tag[source] = head_data[source][ENTRY_TAG_LSB +: TAG_BITS];
+    assign mark_tag[source] = skip[source] ? buffer_tag[source] : head_tag[source];
   end
 
   // Pick the record that leaves
@@ -82,15 +91,16 @@ module pbx_merge
 
   // Drop every other non-record head in the cycle it arrives
   assign pop = emit | head_watermark | head_reserved | map_take;
-  assign mark_update = emit | head_watermark;
+  assign mark_update = (emit & ~mark_ahead) | head_watermark;
+  assign mark_write = mark_update | skip;
 
   pbx_watermark_store #(
     .SOURCES(SOURCES)
   ) u_watermarks (
     .clk(clk),
     .clear(flush),
-    .update(mark_update),
-    .update_tag(head_tag),
+    .update(mark_write),
+    .update_tag(mark_tag),
     .mark_valid(mark_valid),
     .mark(mark)
   );
@@ -103,6 +113,7 @@ module pbx_merge
     .head_record(head_record),
     .head_tag(head_tag),
     .buffer_record(buffer_record),
+    .buffer_watermark(buffer_watermark),
     .buffer_tag(buffer_tag),
     .mark_valid(mark_valid),
     .mark(mark),

@@ -16,8 +16,11 @@ module pbx_merge_source
   output logic                  head_reserved,
   output logic [ENTRY_BITS-1:0] head_data,
   output logic                  buffer_record,
+  output logic                  buffer_watermark,
   output logic [TAG_BITS-1:0]   buffer_tag,
-  output logic                  advance
+  output logic                  advance,
+  output logic                  skip,
+  output logic                  mark_ahead
 );
 
   logic [7:0]            fifo_count;
@@ -50,12 +53,26 @@ module pbx_merge_source
 
   assign buffer_kind = buffer_data[ENTRY_KIND_LSB +: ENTRY_KIND_BITS];
   assign buffer_record = buffer_valid && buffer_kind == KIND_RECORD;
+  assign buffer_watermark = buffer_valid && buffer_kind == KIND_WATERMARK;
   assign buffer_tag = buffer_data[ENTRY_TAG_LSB +: TAG_BITS];
 
   // Refill the head when it leaves or is empty
   assign head_valid = head_record || head_watermark || head_map || head_reserved;
   assign advance = pop || !head_valid;
-  assign take = advance && buffer_valid;
+
+  // Take a watermark from behind a waiting record into the stored watermark,
+  // so that the record behind it follows the head without an idle cycle
+  assign skip = buffer_watermark && head_record && !pop;
+  assign take = (advance && buffer_valid) || skip;
+
+  // Keep the head's tag out of the stored watermark once a later one is in
+  always_ff @(posedge clk) begin
+    if (reset || advance) begin
+      mark_ahead <= 1'b0;
+    end else if (skip) begin
+      mark_ahead <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -33,7 +33,7 @@ module pbx_receiver
   logic [2:0] overflow;
   logic [2:0] write_pending;
   logic [2:0] pending_creditable;
-  logic [2:0] core_flush;
+  logic [2:0] store_flush;
   logic [6:0] owed [3];
   logic [2:0] owed_candidate;
   logic       offer_valid;
@@ -69,7 +69,7 @@ module pbx_receiver
 
     // Take the flit at R1 and write it from R2
     assign arriving = entry_mine && queue_index == 2'(queue);
-    assign stopped[queue] = core_reset || core_flush[queue];
+    assign stopped[queue] = core_reset || store_flush[queue];
     assign room = queue_ready[queue] && queue_free[queue] > 7'(queue_write[queue]);
     assign accept = arriving && !stopped[queue] && room;
     assign overflow[queue] = arriving && !stopped[queue] && !room;
@@ -91,15 +91,15 @@ module pbx_receiver
     assign queue_write[queue] = write_pending[queue] && queue_ready[queue];
     assign late_drop = write_pending[queue] && !queue_ready[queue] && pending_creditable[queue];
 
-    // Treat the queue as stopped from a CORE reset until the store runs
-    // again. Flits that arrive meanwhile are credited, not taken as overflow.
+    // Treat the queue as stopped from either reset until the store runs
+    // again. Its flush ends some ring cycles after R1 takes flits, and the
+    // entries that arrive meanwhile are dropped and credited, not taken as
+    // overflow.
     always_ff @(posedge clk) begin
-      if (reset) begin
-        core_flush[queue] <= 1'b0;
-      end else if (core_reset) begin
-        core_flush[queue] <= 1'b1;
+      if (reset || core_reset) begin
+        store_flush[queue] <= 1'b1;
       end else if (queue_ready[queue]) begin
-        core_flush[queue] <= 1'b0;
+        store_flush[queue] <= 1'b0;
       end
     end
 
