@@ -46,6 +46,18 @@ module pbx_tb;
   localparam int HELD_RECORDS = 60;
   localparam int CAPTURE_TRIGGERS = 4;
 
+  // Entry flits right after a ring reset, edges counted from the rise of ring_rst_n. The ring stop may still
+  // be in reset up to RING_RESET_EDGE, when its synchronizer resolves late.
+  localparam int RING_RESET_EDGE = 3;
+  localparam int RING_TAKE_EDGE = 19;
+  localparam int RESTART_RESET_CYCLES = 10;
+  localparam int RESTART_CONFIG_EDGE = 3;
+  localparam int RESTART_LAST_EDGE = RING_TAKE_EDGE + 2;
+
+  // Merge rate behind a leaving record
+  localparam int MERGE_FAR_TAGS = 1000;
+  localparam int MERGE_RECORDS = 10;
+
   typedef struct {
     int           serial;
     logic [1:0]   origin;
@@ -395,6 +407,11 @@ module pbx_tb;
   logic         loopback_blocked = 1'b0;
   int           blocked_transfers = 0;
   logic         resumed [3] = '{1'b0, 1'b0, 1'b0};
+
+  // Ring restart trials
+  realtime      core_rise = 0.0;
+  realtime      restart_offset = 0.0;
+  int           restart_tile = -1;
 
   // Port watch in scan shift and capture
   realtime      scan_origin = 0.0;
@@ -1501,6 +1518,11 @@ module pbx_tb;
           fail($sformatf("pass-through flit launched %0d ring_clk cycles after the ring reset dropped after an earlier one passed",
                          ring_cycle - 4 - ring_release_cycle));
       end
+
+      // Count the credit fields that this die fills in those cycles too, since an entry dropped right after
+      // the release is credited there
+      if (slot.fresh && seen[6] && seen[10:9] == die_id && !(slot.flit[6] && seen[17:6] == slot.flit[17:6]))
+        this_die_credit(seen);
       if (!slot.care)
         return;
 
@@ -2263,6 +2285,7 @@ module pbx_tb;
       model_lead = '{0, 128, 600};
       core_cycles(1000);
       tag_window();
+      merge_rate();
       finish_run();
     endtask
 
@@ -2407,6 +2430,9 @@ module pbx_tb;
       go();
       core_cycles(1300);
       check_stalled_credits('{100, 64, 30});
+      quiet(4000, 1'b1);
+
+      ring_restart();
       finish_run();
     endtask
 
@@ -3009,6 +3035,463 @@ module pbx_tb;
       finish_run();
     endtask
 
+    // Fraction of a core_clk cycle from a ring_clk edge to the next core_clk edge
+    static function real core_phase(realtime at);
+      realtime period;
+      realtime next;
+      period = core_high + core_low;
+      next = core_rise + period * $ceil((at - core_rise) / period);
+      return (next - at) / period;
+    endfunction
+
+    // Ring reset of RESTART_RESET_CYCLES, released half a ring_clk cycle after edge 0. Edge 0 is picked so that
+    // the next core_clk edge follows it by the given fraction of a core_clk cycle.
+    static task restart_ring(real phase);
+      real distance;
+      distance = 1.0;
+      for (int n = 0; n < 16 && (distance < -0.065 || distance > 0.065); n++) begin
+        @(posedge ring_clk);
+        restart_offset = core_phase($realtime + RESTART_RESET_CYCLES * RING_PERIOD);
+        distance = restart_offset - phase;
+        distance -= $floor(distance + 0.5);
+      end
+      #(RING_PERIOD / 2.0);
+      ring_rst_n = 1'b0;
+      ring_reset_begin();
+      #(RESTART_RESET_CYCLES * RING_PERIOD);
+      ring_rst_n = 1'b1;
+      ring_reset_end();
+    endtask
+
+    static function logic [191:0] watermark_entry(logic [15:0] tag);
+      logic [191:0] entry;
+      entry = '0;
+      entry[15:0] = tag;
+      entry[17:16] = 2'd1;
+      return entry;
+    endfunction
+
+    // Map block 0 as configured, with one owner field changed
+    static function logic [191:0] map_block_entry(int tile, logic [1:0] owner);
+      logic [255:0] bits;
+      logic [191:0] entry;
+      bits = wide_random(1);
+      entry = bits[191:0];
+      entry[17:16] = 2'd2;
+      entry[26:18] = 9'd0;
+      for (int i = 0; i < 64; i++)
+        entry[64 + 2 * i +: 2] = i == tile ? owner : map_owner[i];
+      return entry;
+    endfunction
+
+    // Put one entry of a die model on ring_in_flit for a single ring_clk edge
+    static task manual_entry(int i, int kind, logic [191:0] entry);
+      @(posedge ring_clk);
+      #(RING_PERIOD / 2.0);
+      push_model(i, kind, entry);
+      ring_in_flit = send_model();
+      @(posedge ring_clk);
+      #(RING_PERIOD / 2.0);
+      ring_in_flit = '0;
+    endtask
+
+    static function logic credits_back();
+      for (int i = 0; i < 3; i++)
+        if (returned[i] != sent_entries[i])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Ring reset, credit configuration at edge 3, or at edge 4 when the entry takes edge 3, then a watermark or a
+    // map entry from the next die at entry_edge. A watermark shows at the ports by releasing a loopback record,
+    // which waits after the reset for a watermark from every other die. A map entry shows by the destination of a
+    // record in the changed tile.
+    static task restart_trial(real phase, logic map_kind, int entry_edge, output logic written);
+      string what;
+      int config_edge;
+      int late_edge;
+      int earlier;
+      int record_index;
+      logic [15:0] tag;
+      logic [1:0] old_owner;
+      logic [1:0] new_owner;
+      logic [1:0] destination;
+      logic sent;
+      logic [223:0] flit;
+      int missing;
+      string credit_note;
+      written = 1'b0;
+      what = "watermark";
+      if (map_kind)
+        what = "map entry";
+      config_edge = entry_edge == RESTART_CONFIG_EDGE ? RESTART_CONFIG_EDGE + 1 : RESTART_CONFIG_EDGE;
+      late_edge = (entry_edge > RING_TAKE_EDGE ? entry_edge : RING_TAKE_EDGE) + 4;
+      old_owner = map_owner[restart_tile];
+      new_owner = old_owner == die_plus(2) ? die_plus(3) : die_plus(2);
+      tag = '0;
+
+      // Hold a record in the loopback
+      if (!map_kind) begin
+        wait_ready(60);
+        earlier = accepted_records;
+        push_local_record(single_tile(die_id));
+        tag = 16'(stream[stream.size() - 1].serial);
+        for (int n = 0; n < 60 && accepted_records == earlier; n++)
+          @(posedge core_clk);
+        core_cycles(12);
+        if (accepted_records == earlier)
+          fail($sformatf("loopback record %s not accepted before the ring reset", hex_tag(tag)));
+        else if (!bin_expect.exists(int'(tag)))
+          fail($sformatf("loopback record %s left before any other die sent a watermark for it", hex_tag(tag)));
+      end
+
+      restart_ring(phase);
+      model_credits(QUEUE_DEPTH);
+
+      // Drive the edges that follow the release
+      for (int e = 1; e <= late_edge + 1; e++) begin
+        flit = '0;
+        if (e == config_edge) begin
+          queue_credit_config(64, 64, 64, 5);
+          flit = send_config();
+        end else if (e == entry_edge) begin
+          push_model(0, map_kind ? ITEM_MAP : ITEM_WATERMARK,
+                     map_kind ? map_block_entry(restart_tile, new_owner) : watermark_entry(tag));
+          flit = send_model();
+        end else if (!map_kind && e >= late_edge) begin
+          if (e == late_edge && !bin_expect.exists(int'(tag)))
+            fail($sformatf("loopback record %s left before dies %0d and %0d sent a watermark after the ring reset",
+                           hex_tag(tag), die_plus(2), die_plus(3)));
+          push_model(1 + e - late_edge, ITEM_WATERMARK, watermark_entry(tag));
+          flit = send_model();
+        end else if (map_kind && e == late_edge && config_edge <= RING_RESET_EDGE) begin
+          // Configure the credits again, since the ring stop may have dropped the first configuration in its
+          // reset, and the record that shows the map needs a credit
+          queue_credit_config(64, 64, 64, 5);
+          flit = send_config();
+        end
+        ring_in_flit = flit;
+        @(posedge ring_clk);
+        #(RING_PERIOD / 2.0);
+      end
+      ring_in_flit = '0;
+
+      // Watermark: wait for the loopback record, else release it with a second watermark
+      if (!map_kind) begin
+        for (int n = 0; n < 60 && bin_expect.exists(int'(tag)); n++)
+          @(posedge core_clk);
+        written = !bin_expect.exists(int'(tag));
+        if (!written) begin
+          manual_entry(0, ITEM_WATERMARK, watermark_entry(tag));
+          for (int n = 0; n < 60 && bin_expect.exists(int'(tag)); n++)
+            @(posedge core_clk);
+          if (bin_expect.exists(int'(tag)))
+            fail($sformatf("loopback record %s still waiting after a second watermark from die %0d", hex_tag(tag),
+                           die_plus(1)));
+        end
+      end
+
+      // Map entry: send a record in the changed tile and see where it goes
+      if (map_kind) begin
+        core_cycles(30);
+        wait_ready(60);
+        earlier = accepted_records;
+        push_local_record(vertices_in_tiles(restart_tile, restart_tile));
+        record_index = stream.size() - 1;
+        tag = 16'(stream[record_index].serial);
+        stream[record_index].mask = '0;
+        stream[record_index].mask[new_owner] = 1'b1;
+        if (entry_edge < RING_TAKE_EDGE)
+          stream[record_index].mask[old_owner] = 1'b1;
+        for (int n = 0; n < 60 && accepted_records == earlier; n++)
+          @(posedge core_clk);
+        if (entry_edge < RING_TAKE_EDGE)
+          foreach (copies[n])
+            if (copies[n].tag == tag)
+              copies[n].optional = 1'b1;
+        sent = 1'b0;
+        destination = '0;
+        for (int n = 0; n < 100 && !sent; n++) begin
+          @(posedge ring_clk);
+          if (seen_ring_out[1:0] == 2'd1 && seen_ring_out[5:4] == die_id && seen_ring_out[49:48] == 2'd0 &&
+              seen_ring_out[47:32] == tag) begin
+            sent = 1'b1;
+            destination = seen_ring_out[3:2];
+          end
+        end
+        if (!sent)
+          fail($sformatf("record %s in tile %0d not on ring_out", hex_tag(tag), restart_tile));
+        else if (destination == new_owner)
+          written = 1'b1;
+        else if (destination != old_owner)
+          fail($sformatf("record %s in tile %0d sent to die %0d, which owns the tile under neither map", hex_tag(tag),
+                         restart_tile, destination));
+        if (written) begin
+          map_owner[restart_tile] = new_owner;
+          random_owner = map_owner;
+          set_map(3);
+        end
+      end
+
+      if (entry_edge >= RING_TAKE_EDGE && !written)
+        fail($sformatf("%s from die %0d captured at edge %0d was not written", what, die_plus(1), entry_edge));
+
+      // Credits: one for each watermark, none for the map entry. A watermark dropped by the ring stop while it
+      // may still be in reset earns none, so one credit may be missing for an unwritten one up to RING_RESET_EDGE.
+      for (int n = 0; n < 120 && !credits_back(); n++)
+        @(posedge ring_clk);
+      ring_cycles(16);
+      missing = sent_entries[0] - returned[0];
+      credit_note = "";
+      if (map_kind && returned[0] != 0)
+        fail($sformatf("%0d credits back to die %0d for a map entry captured at edge %0d", returned[0], die_plus(1),
+                       entry_edge));
+      else if (missing < 0 || missing > (entry_edge <= RING_RESET_EDGE && !written ? 1 : 0))
+        fail($sformatf("%0d credits back to die %0d for %0d watermarks, the first captured at edge %0d and %s",
+                       returned[0], die_plus(1), sent_entries[0], entry_edge, written ? "written" : "discarded"));
+      else if (!map_kind && missing == 1)
+        credit_note = " without a credit";
+      for (int i = 1; i < 3; i++)
+        if (returned[i] != sent_entries[i])
+          fail($sformatf("%0d credits back to die %0d for %0d watermarks at edge %0d", returned[i], die_plus(1 + i),
+                         sent_entries[i], late_edge + i - 1));
+      if (ring_error)
+        fail($sformatf("ring_error set after a %s captured at edge %0d", what, entry_edge));
+      if (written)
+        note($sformatf("%s at edge %0d written, core_clk %0.2f of a cycle after edge 0", what, entry_edge,
+                       restart_offset));
+      else
+        note($sformatf("%s at edge %0d discarded%s, core_clk %0.2f of a cycle after edge 0", what, entry_edge,
+                       credit_note, restart_offset));
+    endtask
+
+    // Watermarks and map entries from the next die at every edge from 1 to RESTART_LAST_EDGE after a ring reset,
+    // in three core_clk phases
+    static task ring_restart();
+      real phases [3];
+      logic written [RESTART_LAST_EDGE + 1];
+      phases = '{0.1, 0.45, 0.8};
+
+      // Pick a tile of map block 0 owned by one of the two far dies
+      for (int i = 0; i < 64 && restart_tile < 0; i++)
+        if (map_owner[i] == die_plus(2) || map_owner[i] == die_plus(3))
+          restart_tile = i;
+      note($sformatf("map entries move tile %0d between dies %0d and %0d", restart_tile, die_plus(2), die_plus(3)));
+
+      // Drive ring_in_flit from the trials, with the die models off. Let the flits that the models launched leave
+      // first, since a slot cut short in mid-cycle never reaches R1 and fails as a lost pass-through flit.
+      model_on = 1'b0;
+      ring_cycles(8);
+      ring_manual = 1'b1;
+      ring_in_flit = '0;
+      for (int p = 0; p < 3; p++)
+        for (int kind = 0; kind < 2; kind++) begin
+          string what;
+          int first;
+          real low;
+          real high;
+          what = "watermark";
+          if (kind == 1)
+            what = "map";
+          note($sformatf("%s entries from die %0d at edges 1 to %0d after a ring reset, core_clk phase %0.2f", what,
+                         die_plus(1), RESTART_LAST_EDGE, phases[p]));
+          low = 1.0;
+          high = 0.0;
+          for (int entry_edge = 1; entry_edge <= RESTART_LAST_EDGE; entry_edge++) begin
+            restart_trial(phases[p], kind == 1, entry_edge, written[entry_edge]);
+            low = restart_offset < low ? restart_offset : low;
+            high = restart_offset > high ? restart_offset : high;
+          end
+
+          // Report the first edge of the run of written entries that reaches the last edge
+          first = RESTART_LAST_EDGE + 1;
+          while (first > 1 && written[first - 1])
+            first--;
+          if (first > RESTART_LAST_EDGE)
+            note($sformatf("no %s entry written, core_clk %0.2f to %0.2f of a cycle after edge 0", what, low, high));
+          else
+            note($sformatf("%s entries written from edge %0d on, core_clk %0.2f to %0.2f of a cycle after edge 0", what,
+                           first, low, high));
+          for (int entry_edge = 1; entry_edge < first - 1; entry_edge++)
+            if (written[entry_edge])
+              note($sformatf("%s entry at edge %0d written, but the one at edge %0d discarded", what, entry_edge,
+                             first - 1));
+        end
+
+      // Hand the ring back to the die models
+      ring_manual = 1'b0;
+      pulse_ring_reset(0.5, 10);
+      model_on = 1'b1;
+      after_ring_reset(64, 64, 64);
+      wait_config(20);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      go();
+      core_cycles(300);
+    endtask
+
+    // Ten records on bin_data in ten cycles from the one in which bin_ready rises. Eight come from the queue of
+    // the die two ahead, then loopback record A. The last is B from the next die, which waits on the marker
+    // behind A, or with behind set, loopback record C, which stands behind that marker.
+    static task merge_burst(logic behind);
+      int first;
+      int a_index;
+      int last_index;
+      int marker_index;
+      int far_tag;
+      int earlier;
+      int idle;
+      string names [MERGE_RECORDS];
+      logic [15:0] order [MERGE_RECORDS];
+      logic [15:0] tags [$];
+      int cycles [$];
+      logic [191:0] far_mark;
+      string late;
+      string last_name;
+
+      bin_mode = 1;
+      source_on = 1'b0;
+      send_rate = 256;
+      for (int i = 0; i < 3; i++)
+        hold_watermarks[i] = 1'b1;
+      core_cycles(4);
+
+      // Tags t + 1 to t + 1000
+      first = stream.size();
+      for (int n = 0; n < 8; n++)
+        push_record(die_plus(2), single_tile(die_id));
+      push_ghost();
+      push_local_record(single_tile(die_id));
+      a_index = stream.size() - 1;
+      repeat (4)
+        push_ghost();
+      if (behind)
+        push_ghost();
+      else
+        push_record(die_plus(1), single_tile(die_id));
+      last_index = stream.size() - 1;
+      repeat (5)
+        push_ghost();
+      marker_index = stream.size() - 1;
+      if (behind) begin
+        repeat (9)
+          push_ghost();
+        push_local_record(single_tile(die_id));
+        last_index = stream.size() - 1;
+      end
+      while (stream.size() - first < MERGE_FAR_TAGS)
+        push_ghost();
+      far_tag = first_serial + stream.size() - 1;
+      for (int n = 0; n < 8; n++) begin
+        order[n] = 16'(stream[first + n].serial);
+        names[n] = $sformatf("t+%0d", n + 1);
+      end
+      order[8] = 16'(stream[a_index].serial);
+      names[8] = "A";
+      order[9] = 16'(stream[last_index].serial);
+      names[9] = behind ? "C" : "B";
+      last_name = $sformatf("B of die %0d at t+15", die_plus(1));
+      if (behind)
+        last_name = "C at t+30 behind it";
+      note($sformatf("t is %s: records t+1 to t+8 of die %0d, A at t+10, marker t+20, %s, watermarks at t+%0d",
+                     hex_tag(16'(stream[first].serial - 1)), die_plus(2), last_name, MERGE_FAR_TAGS));
+
+      // Fill the model queues by hand, so that the models add nothing of their own
+      for (int i = 0; i < 3; i++) begin
+        model_next[i] = stream.size();
+        model_last_written[i] = far_tag;
+      end
+      far_mark = watermark_entry(16'(far_tag));
+      for (int n = 0; n < 8; n++)
+        push_model(1, ITEM_RECORD, stream[first + n].entry);
+      push_model(1, ITEM_WATERMARK, far_mark);
+      if (!behind)
+        push_model(0, ITEM_RECORD, stream[last_index].entry);
+      push_model(0, ITEM_WATERMARK, far_mark);
+      push_model(2, ITEM_WATERMARK, far_mark);
+
+      // Offer A, the marker and C on the primitive link
+      earlier = accepted_records;
+      link_next = a_index;
+      next_item();
+      for (int n = 0; n < 100 && accepted_records == earlier; n++)
+        @(posedge core_clk);
+      earlier = accepted_markers;
+      present_marker(marker_index);
+      for (int n = 0; n < 100 && accepted_markers == earlier; n++)
+        @(posedge core_clk);
+      if (behind) begin
+        earlier = accepted_records;
+        link_next = last_index;
+        next_item();
+        for (int n = 0; n < 100 && accepted_records == earlier; n++)
+          @(posedge core_clk);
+      end
+      if (offer_valid)
+        fail("record A, the marker or record C not accepted on the primitive link");
+
+      // Let every entry reach its queue with the binner stalled
+      earlier = bin_delivered;
+      for (int n = 0; n < 400 && model_queue.size() != 0; n++)
+        @(posedge ring_clk);
+      ring_cycles(40);
+      if (model_queue.size() != 0)
+        fail($sformatf("%0d entries of the die models not sent", model_queue.size()));
+      if (bin_delivered != earlier)
+        fail($sformatf("%0d records on bin_data with bin_ready low", bin_delivered - earlier));
+      send_rate = 160;
+
+      // Raise bin_ready and log the transfers, cycle 1 being the first edge with bin_ready high
+      @(posedge core_clk);
+      bin_mode = 0;
+      for (int cycle = 1; cycle <= 3 * MERGE_RECORDS; cycle++) begin
+        @(posedge core_clk);
+        if (seen_bin_valid && seen_bin_ready) begin
+          tags.push_back(seen_bin_data[15:0]);
+          cycles.push_back(cycle);
+        end
+      end
+      foreach (tags[n])
+        note($sformatf("record %s (%s) on bin_data in cycle %0d", hex_tag(tags[n]),
+                       n < MERGE_RECORDS && tags[n] == order[n] ? names[n] : "unexpected", cycles[n]));
+      if (tags.size() != MERGE_RECORDS) begin
+        fail($sformatf("%0d records on bin_data after bin_ready rose, %0d expected", tags.size(), MERGE_RECORDS));
+        return;
+      end
+      foreach (tags[n])
+        if (tags[n] != order[n])
+          fail($sformatf("record %s in place %0d on bin_data, %s %s expected", hex_tag(tags[n]), n + 1, names[n],
+                         hex_tag(order[n])));
+
+      // Count the cycles without a transfer, bin_ready being high from cycle 1
+      idle = cycles[MERGE_RECORDS - 1] - MERGE_RECORDS;
+      late = "";
+      foreach (cycles[n])
+        if (cycles[n] != (n == 0 ? 1 : cycles[n - 1] + 1))
+          late = {late, $sformatf(" %0d before %s", cycles[n] - (n == 0 ? 1 : cycles[n - 1] + 1), names[n])};
+      if (idle != 0)
+        fail($sformatf("%0d idle core_clk cycles among the %0d records with bin_ready high:%s", idle, MERGE_RECORDS,
+                       late));
+      else
+        note($sformatf("%0d records in %0d consecutive core_clk cycles", MERGE_RECORDS, MERGE_RECORDS));
+    endtask
+
+    // Two merge bursts with the ring and link settings of a fresh setup, then mixed traffic
+    static task merge_rate();
+      pass_rate = 64;
+      send_rate = 160;
+      credit_noise = 0;
+      hungry_self_rate = 0;
+      note("watermarks behind t+8 and behind A, each must cost no cycle");
+      merge_burst(1'b0);
+      quiet(3000, 1'b1);
+      note("marker between A and C in the loopback, A waiting at the head");
+      merge_burst(1'b1);
+      quiet(3000, 1'b1);
+      traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
+      go();
+      core_cycles(300);
+    endtask
+
     // Watch the ports in scan shift and capture, with the values sampled before every edge of the pin clocks
     static function logic scan_rise_between(realtime from, realtime to);
       realtime rise;
@@ -3407,6 +3890,7 @@ module pbx_tb;
       if (core_edges_left > 0)
         core_edges_left--;
       core_clk = 1'b1;
+      core_rise = $realtime;
       #(core_high);
       core_clk = 1'b0;
       #(core_low - SAMPLE_LEAD);

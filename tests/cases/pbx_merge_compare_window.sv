@@ -10,6 +10,7 @@ module pbx_merge_compare
   input  logic [SOURCES-1:0]  head_record,
   input  logic [TAG_BITS-1:0] head_tag [SOURCES],
   input  logic [SOURCES-1:0]  buffer_record,
+  input  logic [SOURCES-1:0]  buffer_watermark,
   input  logic [TAG_BITS-1:0] buffer_tag [SOURCES],
   input  logic [SOURCES-1:0]  mark_valid,
   input  logic [TAG_BITS-1:0] mark [SOURCES],
@@ -62,6 +63,7 @@ module pbx_merge_compare
       end else begin : g_pair
         logic [3:0] head_later;
         logic [1:0] update_covers;
+        logic [1:0] buffer_covers;
         logic [1:0] mark_covers;
         logic       other_record;
         logic       head_behind;
@@ -83,17 +85,29 @@ module pbx_merge_compare
           assign mark_minus_tag = mark[other] - source_tag;
           assign mark_covers[side] = mark_valid[other] && at_or_after(mark_minus_tag);
 
-          // The other head becomes the stored watermark when it leaves
+          // The other head becomes the stored watermark when it leaves, and
+          // a watermark behind it is taken at the head in the next cycle
           if (source < other) begin : g_forward
             assign update_covers[side] = at_or_after(difference[source][other][side]);
+            assign buffer_covers[side] = at_or_after(difference[source][other][2 + side]);
           end else begin : g_reverse
             assign update_covers[side] = at_or_before(difference[other][source][2 * side]);
+            assign buffer_covers[side] = at_or_before(difference[other][source][2 * side + 1]);
           end
         end
 
         assign other_record = advance[other] ? buffer_record[other] : head_record[other];
         assign head_behind = head_later[{advance[other], advance[source]}];
-        assign mark_behind = mark_update[other] ? update_covers[advance[source]] : mark_covers[advance[source]];
+        // Count a watermark that moves up to the other head as already stored
+        always_comb begin
+          if (advance[other] && buffer_watermark[other]) begin
+            mark_behind = buffer_covers[advance[source]];
+          end else if (mark_update[other]) begin
+            mark_behind = update_covers[advance[source]];
+          end else begin
+            mark_behind = mark_covers[advance[source]];
+          end
+        end
 
         always_ff @(posedge clk) begin
           older[source][other] <= !flush[other] && (other_record ? head_behind : mark_behind);

@@ -271,7 +271,8 @@ module pbx_merge_tb;
     map_writes++;
   endtask
 
-  // Emission rule on the merge's own heads and stored watermarks
+  // Emission rule on the merge's own heads and stored watermarks. A
+  // watermark at a head counts as stored in the cycle it is consumed.
   task automatic check_rule();
     bit may_leave [SOURCES];
     logic [TAG_BITS-1:0] tag;
@@ -284,6 +285,8 @@ module pbx_merge_tb;
         if (other != source) begin
           if (dut.head_record[other]) begin
             may_leave[source] &= later(other_tag, tag);
+          end else if (dut.head_watermark[other]) begin
+            may_leave[source] &= at_or_after(other_tag, tag);
           end else begin
             may_leave[source] &= dut.u_watermarks.mark_valid[other] && at_or_after(dut.u_watermarks.mark[other], tag);
           end
