@@ -50,7 +50,7 @@ Controller
 
 The clock path is an SLVT clock gate on each input (``u_pll_gate`` and ``u_scan_gate``, both ``ICGx1_ASAP7_75t_SL``) followed by an SLVT OR gate (``u_clock_or``). The PLL gate's enable is a register on ``pll_clk`` and the scan gate's enable a register on ``scan_clk``, and the two sides hand the output over with a break-before-make handshake, so no runt pulse leaves the controller when a mode pin or the trigger changes.
 
-``test_mode``, ``scan_en``, ``scan_trigger`` and the state of the scan gate each pass a two-flop synchronizer on ``pll_clk``. The PLL side owns the output only after the scan gate has been seen shut for 7 PLL cycles (``QUIET_CYCLES``), which covers the 5 ns high phase of ``scan_clk``. The scan side opens two ``scan_clk`` edges after the PLL side grants it the output. Its two enable flops are cleared asynchronously as soon as ``test_mode`` and ``scan_en`` are not both high, so leaving shift needs no ``scan_clk`` edge, and func and capture run with ``scan_clk`` stopped.
+``test_mode``, ``scan_en``, ``scan_trigger`` and the state of the scan gate each pass a two-flop synchronizer on ``pll_clk``. The PLL side owns the output only after the scan gate has been seen shut for 7 PLL cycles (``QUIET_CYCLES``), which covers the 5 ns high phase of ``scan_clk``. The scan side opens two ``scan_clk`` edges after the PLL side grants it the output. Its two enable flops are cleared asynchronously as soon as ``test_mode`` and ``scan_en`` are not both high, so leaving shift needs no ``scan_clk`` edge, and func and capture run with ``scan_clk`` stopped low.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ Capture timing
      - 350 ps on ``core_clk``, 500 ps on ``ring_clk``
      - timed against their own domain
    * - CORE to RING and RING to CORE, into a synchronizer's first stage
-     - bounded to the capturing period with ``set_max_delay``, no hold check
+     - bounded with ``set_max_delay -ignore_clock_latency`` to 808.9 ps from ``core_clk`` and 920 ps from ``ring_clk``, no hold check
      - The two pairs share no phase.
    * - ``scan_trigger``, ``core_rst_n``, ``ring_rst_n``, ``die_id``
      - bounded to 888 ps, no hold check

@@ -240,10 +240,10 @@ Each domain has its own active-low reset. ``core_rst_n`` resets this die's CORE 
 At power-up the clock controllers pass no clock for up to 11 PLL cycles. Bring the block up in this order:
 
 1. Strap ``die_id``, and hold ``test_mode``, ``scan_en`` and ``scan_trigger`` low.
-2. Start ``core_clk`` and ``ring_clk`` with both resets low. ``scan_clk`` may stay stopped.
+2. Start ``core_clk`` and ``ring_clk`` with both resets low. ``scan_clk`` may stay stopped low.
 3. Keep both resets low for at least 20 cycles of each fast clock after the clocks start, then release them, ``ring_rst_n`` at all four dies together.
 4. ``prim_ready`` rises at most 32 ``core_clk`` cycles after the later release.
-5. Have the ring adapters send a credit configuration flit to every die and write every die's map (below) before the first record. After every CORE reset, the primitive source sends a marker before any record.
+5. From the 19th ``ring_clk`` edge after ``ring_rst_n`` rises, have the ring adapters send a credit configuration flit to every die and write every die's map (below) before the first record. After every CORE reset, the primitive source sends a marker before any record.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -252,9 +252,9 @@ At power-up the clock controllers pass no clock for up to 11 PLL cycles. Bring t
    * - Reset
      - Effect seen from outside
    * - ``core_rst_n``
-     - ``prim_ready`` falls by the fourth ``core_clk`` edge and no record is accepted until it rises again. ``bin_valid`` falls. The remote buckets and ingress queues of this die are emptied on both sides, and the ring stop keeps passing flits through. Entry flits for this die are dropped, and their records and watermarks are credited back to their senders, as are the entries that the reset flushed. Credit counters, the ring stages, ``ring_error`` and the map keep their state.
+     - ``prim_ready`` falls by the fourth ``core_clk`` edge and no record is accepted until it rises again. ``bin_valid`` falls by the fifth ``core_clk`` edge. The remote buckets and ingress queues of this die are emptied on both sides, and the ring stop keeps passing flits through. Entry flits for this die are dropped, and their records and watermarks are credited back to their senders, as are the entries that the reset flushed. Credit counters, the ring stages, ``ring_error`` and the map keep their state.
    * - ``ring_rst_n``
-     - The ring stages send idle flits and discard what arrives. Credit counters and owed credits become zero, ``ring_error`` is cleared, and the remote buckets and ingress queues are emptied. ``prim_ready`` is low while the reset lasts. The loopback bucket, the ingest and the map keep their state. Credits stay at zero until a credit configuration flit arrives.
+     - From the fourth ``ring_clk`` edge, the ring stages send all-zero flits and discard what arrives. Credit counters and owed credits become zero, ``ring_error`` is cleared, and the remote buckets and ingress queues are emptied. ``prim_ready`` is low while the reset lasts. The loopback bucket, the ingest and the map keep their state. Credits stay at zero until a credit configuration flit arrives.
 
 A reset of one domain alone empties each two-clock store by a flush that takes each side one Gray step at a time, so the other domain never sees two state bits change at once. After the power-up reset every control register is defined, whatever its power-up value. The specification gives the flush, and the interface document the full behaviour at the ports.
 
@@ -279,7 +279,7 @@ The block is configured in band, by flits that the ring adapter inserts into idl
      - When
    * - Credit configuration flit (flit kind 2)
      - The credit count toward each other die, 7 bits each in entry bits 6:0, 14:8, 22:16 and 30:24 for dies 0 to 3. A value above 64 counts as 64, and the value for the die's own number is ignored.
-     - After every ring reset, before any die may send. The sender's counters stay at zero until it arrives.
+     - After every ring reset, from the edge given in step 5 above, before any die may send. The sender's counters stay at zero until it arrives.
    * - Map configuration entry (entry kind 2, in an entry flit)
      - A base index, a multiple of 64, and 64 owner fields of 2 bits. Eight entries write the 512-entry map.
      - Before the first record, and later only while all four primitive links are idle and every bucket and queue is empty, so that all dies switch maps at the same point in draw order.

@@ -136,7 +136,7 @@ The screen is cut into tiles of 64 by 64 pixels. The ownership map holds ``MAP_E
 
 For a record, the bounding box is the minimum and maximum of the three vertices in x and in y. Each bound is divided by 64 (``>> 6``) and clamped to the last column or row. The tile range is ``col_min``, ``col_max``, ``row_min`` and ``row_max``. The owner mask has bit ``d`` set when any tile in the range is owned by die ``d``. A record is written once into the bucket of each die in its owner mask.
 
-The map is configuration and is not reset. It must be written by map configuration entries before the first record. A CORE reset leaves it unchanged.
+The map is configuration and is not reset. It must be written by map configuration entries before the first record. A record accepted 10 or more ``core_clk`` cycles after R1 captures the last map configuration entry of an update is sorted by the new owners. A CORE reset leaves it unchanged.
 
 Entry
 -----
@@ -225,19 +225,19 @@ The sender keeps a credit counter for each other die, which the ring reset sets 
 
 A bucket can be served when it has an entry ready and its destination has a credit. Buckets whose next entry is a record are served round-robin among those that can be served. A bucket whose next entry is a watermark is served only in a slot that no record bucket can use, or once that watermark has waited 64 ``ring_clk`` cycles at the head, after which it takes part in the round-robin like a record. When several buckets can be served, the order between them is round-robin and is otherwise free; every entry of one bucket leaves in the order it was written.
 
-A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*. It writes its number into the hungry field of every flit it sends in which that field is free, and stops being hungry when it injects. A die with no entry that it may send is not hungry either, and its wait starts again. A die is *throttled* for a slot when the flit in that slot carried another die's number in its hungry field at R1. The die counts its injections since it last left a free slot empty. When the count has reached 7 and the die is throttled for a free slot, it leaves that slot empty and the count starts again. Without a hungry die nothing is throttled, and a die alone can inject a flit in every ``ring_clk`` cycle.
+A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*. It writes its number into the hungry field of every flit it sends in which that field is free, except the flit with which it injects, and stops being hungry when it injects. A die with no entry that it may send is not hungry either, and its wait starts again. A die is *throttled* for a slot when the flit in that slot carried another die's number in its hungry field at R1. The die counts its injections since it last left a free slot empty. When the count has reached 7 and the die is throttled for a free slot, it leaves that slot empty and the count starts again. Without a hungry die nothing is throttled, and a die alone can inject a flit in every ``ring_clk`` cycle.
 
 Ingress queues and credit return
 --------------------------------
 
-Each other die has an ingress queue of 64 entries, written on ``ring_clk`` and read on ``core_clk``. Queue ``q`` (0 to 2) holds the entries from die ``(die_id + 1 + q) mod 4``. An entry flit for a full queue is dropped and sets ``ring_error``, and earns no credit. From a CORE reset until the queue is ready again, entry flits for this die are dropped without an error, and the records and watermarks among them are credited.
+Each other die has an ingress queue of 64 entries, written on ``ring_clk`` and read on ``core_clk``. Queue ``q`` (0 to 2) holds the entries from die ``(die_id + 1 + q) mod 4``. An entry flit for a full queue is dropped and sets ``ring_error``, and earns no credit. From a CORE reset, or from the 4th ``ring_clk`` edge after a ring reset, until the queue is ready again, by the 19th ``ring_clk`` edge after the reset pin rises, entry flits for this die are dropped without an error, and the records and watermarks among them are credited.
 
-The receiver keeps, for each source, the number of credits it owes. The count rises by one when the merge frees a record or watermark entry of that source, when an entry flit of that source is dropped during a CORE reset, and for every record or watermark entry that a CORE reset flushes from the queue. Map configuration entries earn no credit. The receiver fills at most one credit field in every 4 ``ring_clk`` cycles, only a free one, and never overwrites a valid field. It serves the sources with a count above zero in turn, and returns that source's whole count, up to 127, in one field.
+The receiver keeps, for each source, the number of credits it owes. The count rises by one when the merge frees a record or watermark entry of that source, when an entry flit of that source is dropped because its queue is not ready after a reset, and for every record or watermark entry that a CORE reset flushes from the queue. Map configuration entries earn no credit. The receiver fills at most one credit field in every 4 ``ring_clk`` cycles, only a free one, and never overwrites a valid field. It serves the sources with a count above zero in turn, and returns that source's whole count, up to 127, in one field.
 
 Merge and binner link
 ---------------------
 
-The merge reads four sources: the loopback bucket and the three ingress queues. For each source it keeps the head entry and a stored watermark with a valid bit. A watermark entry at a head is consumed in the cycle it arrives and sets the stored watermark. A map configuration entry at the head of a queue is consumed and writes the map. The map takes one write per cycle, so when several heads hold map configuration entries, the lowest queue goes first. A reserved entry is consumed and discarded. A record at a head with tag ``t`` leaves when, for every other source, either its head is a record with a later tag, or it has no record at its head and a valid stored watermark at or after ``t``. When a record leaves, its tag becomes the stored watermark of its source. At most one record leaves in each ``core_clk`` cycle, and while the oldest record is present one leaves in every cycle that the binner link accepts.
+The merge reads four sources: the loopback bucket and the three ingress queues. For each source it keeps the head entry and a stored watermark with a valid bit. A watermark entry at a head is consumed in the cycle it arrives and sets the stored watermark. A watermark entry directly behind a record that waits at the head is consumed too and sets the stored watermark, which the merge reads only while that source has no record at its head. A map configuration entry at the head of a queue is consumed and writes the map. The map takes one write per cycle, so when several heads hold map configuration entries, the lowest queue goes first. A reserved entry is consumed and discarded. A record at a head with tag ``t`` leaves when, for every other source, either its head is a record with a later tag, or it has no record at its head and a watermark at its head, or else a valid stored watermark, at or after ``t``. When a record leaves, its tag becomes the stored watermark of its source, unless a later watermark is stored already. At most one record leaves in each ``core_clk`` cycle, and while the oldest record is present one leaves in every cycle that the binner link accepts.
 
 The entry leaves unchanged on ``bin_data`` through a two-entry output buffer, so ``bin_ready`` low for one cycle does not stop the merge.
 
@@ -252,7 +252,7 @@ The ingest never stalls once a record is accepted. ``prim_ready`` is high only w
 
 For an accepted record, the bucket writer writes the entry into the bucket of each owner. Into each bucket that the record does not own, it writes a watermark with the record's tag, but only when that bucket is empty and either the record's tag is at least 32 later than the last tag written to that bucket or nothing has been written to that bucket since the CORE reset. An accepted marker is written as a watermark with its tag into all four buckets. A bucket counts as empty when its free count, as the writer sees it, is the full depth and no write to it is pending.
 
-Whenever 256 ``core_clk`` cycles pass with no record or marker written by the bucket writer (which writes a fixed 5 cycles after the transfer), whether or not ``prim_valid`` is high, the last accepted tag is written again as a watermark into every empty bucket, and the count starts again. After a CORE reset there is no last tag, and no such watermark is written until a record or marker has been accepted.
+Whenever 256 ``core_clk`` cycles pass with no record or marker written by the bucket writer (which writes a fixed 5 cycles after the transfer), whether or not ``prim_valid`` is high, the tag of the last record or marker that reached the bucket writer is written again as a watermark into every empty bucket, and the count starts again. After a CORE reset there is no last tag, and no such watermark is written until a record or marker has reached the bucket writer.
 
 Resets
 ------
@@ -265,13 +265,13 @@ Both resets may be asserted at any time, asynchronously, and must stay low for a
    * - Reset
      - What it does
    * - ``core_rst_n`` (this die)
-     - ``prim_ready`` falls first, then the CORE logic is reset. Records accepted in the last cycles before that are discarded. ``bin_valid`` falls. Every two-clock store of this die (remote buckets and ingress queues) is emptied on both sides before either side uses it again. The ring stop keeps passing flits through. Entry flits for this die are dropped, and a credit is returned for each record or watermark among them and for each record or watermark entry that was queued. The sender's credit counters, the ring stages and ``ring_error`` keep their state. The map is unchanged. The merge's stored watermarks become invalid.
+     - ``prim_ready`` falls first, then the CORE logic is reset. Records accepted in the last cycles before that are discarded. ``bin_valid`` falls by the fifth ``core_clk`` edge after ``core_rst_n`` falls. Every two-clock store of this die (remote buckets and ingress queues) is emptied on both sides before either side uses it again. The ring stop keeps passing flits through. Entry flits for this die are dropped, and a credit is returned for each record or watermark among them and for each record or watermark entry that was queued. The sender's credit counters, the ring stages and ``ring_error`` keep their state. The map is unchanged. The merge's stored watermarks become invalid.
    * - ``ring_rst_n`` (all dies)
-     - The ring stages send idle flits, flits that arrive are discarded, credit counters and owed credits are zero, no die is hungry and ``ring_error`` is cleared. The remote buckets and ingress queues are emptied on both sides. On the CORE side ``prim_ready`` is low while the reset lasts, and the merge's stored watermarks for the three remote sources become invalid. Copies for remote buckets of records still in the ingest are discarded. The loopback bucket, the loopback copies, the ingest and the map keep their state.
+     - From the fourth ``ring_clk`` edge after ``ring_rst_n`` falls, the ring stages send all-zero flits, flits that arrive are discarded, credit counters and owed credits are zero, no die is hungry and ``ring_error`` is cleared. The remote buckets and ingress queues are emptied on both sides. On the CORE side ``prim_ready`` is low while the reset lasts, and the merge's stored watermarks for the three remote sources become invalid. Copies for remote buckets of records still in the ingest are discarded. The loopback bucket, the loopback copies, the ingest and the map keep their state.
 
 Each two-clock store is emptied by a flush that moves one Gray step at a time on each side, so a reset of one domain alone never changes two bits at once across the store's state synchronizers. The side under reset steps to its stopped state and waits there, and the other side follows. Inside the store a reset shorter than 8 cycles of the side's clock is held for 8 cycles. The pin minimum above already gives longer resets, so this changes nothing at the ports.
 
-No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the fourth ``core_clk`` edge after either reset falls, at the latest, until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives.
+No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the fourth ``core_clk`` edge after either reset falls, at the latest, until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release once every bucket has room. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives. The ring stop can discard any flit up to the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises, as during the reset, and discards entry flits for this die until the 19th edge. It takes every flit from the 19th edge on.
 
 At power-up the clock controllers pass no clock for up to 11 PLL cycles, while they wait for their scan gates to be seen quiet, so a reset acts only after that. Hold both resets low for at least 20 cycles of each fast clock after the clocks start. The outputs are undefined until the reset has acted. After that every control register is defined, whatever its power-up value, and no control output (``prim_ready``, ``bin_valid``, the header and credit fields of ``ring_out_flit`` and ``ring_error``) is unknown in a four-state simulation. Data registers, such as the store words and ``bin_data``, may stay unknown until they are written.
 
@@ -280,7 +280,7 @@ Clocks and test modes
 
 Each fast clock passes through an on-chip clock controller. With ``test_mode`` low the controller passes the PLL clock. With ``test_mode`` and ``scan_en`` high it passes ``scan_clk``. With ``test_mode`` high and ``scan_en`` low it passes nothing until a rising edge of ``scan_trigger``, then exactly two full pulses of the PLL clock, then nothing until the next rising edge. No runt pulse leaves a controller when ``test_mode``, ``scan_en`` or ``scan_trigger`` changes. ``scan_trigger`` may rise at any phase; it must stay high for at least 4 cycles of the slower fast clock and low for at least as long before the next rising edge.
 
-The controllers synchronize ``test_mode`` and ``scan_en`` on the PLL clocks, so both PLL clocks must run while the tester changes mode. With a PLL clock stopped, its controller cannot change mode, so a controller stopped outside shift never passes ``scan_clk``. The first ``scan_clk`` pulse reaches the trees on the third or fourth rising edge after ``scan_en`` rises, so the tester must allow 4 ``scan_clk`` periods before the first shift edge.
+The controllers synchronize ``test_mode`` and ``scan_en`` on the PLL clocks, so both PLL clocks must run while the tester changes mode. With a PLL clock stopped, its controller cannot change mode, so a controller stopped outside shift never passes ``scan_clk``. The first ``scan_clk`` pulse reaches the trees on the third or fourth rising edge after ``scan_en`` rises, so the tester must allow 4 ``scan_clk`` periods before the first shift edge. ``scan_clk`` rests low whenever it is stopped, because a scan gate stopped high holds its tree high.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ Concurrent events
      - Both are applied.
    * - A credit configuration flit and a credit field or a sent flit for one counter in one cycle
      - The configured value wins; the other change is lost.
-   * - A map configuration flit for this die during a CORE reset
+   * - A map configuration flit for this die before its queue is ready after a reset
      - Dropped, with no credit returned, since it cost none.
    * - Several sources at the merge ready in one cycle
      - The one with the oldest tag leaves; tags of different sources never match.

@@ -90,7 +90,7 @@ Each store has its own wrapper. The kit's Verilog model of these macros has othe
 
 Each two-clock store is a FIFO with Gray-coded write and read pointers, each synchronized by two flops into the other domain. In functional mode these macros and the pointer synchronizers are the only crossings between CORE and RING.
 
-The queue depth of 64 covers the credit round trip at one flit per ring cycle. A flit crosses at most three hops of 4 ring cycles, the write pointer takes about 3 core cycles to reach the merge, the freed read pointer about 3 ring cycles to come back, the receiver fills a credit field within 4 cycles, and the credit travels back over the remaining hops. The loop is under 40 ring cycles, so a sender with 64 credits never waits on a queue that has room. The bucket depth of 128 absorbs the difference between the core clock's 1.125 records per nanosecond and the ring's 1.0 flits per nanosecond for bursts of about 1,000 records.
+The queue depth of 64 covers the credit round trip at one flit per ring cycle. A flit crosses at most three hops of 4 ring cycles, the write pointer takes about 3 core cycles to reach the merge, the freed read pointer about 3 ring cycles to come back, the receiver fills a credit field within 4 cycles, and the credit travels back over the remaining hops. The loop is under 40 ring cycles, so a sender with 64 credits never waits on a queue that has room. The bucket depth of 128 absorbs the difference between the core clock's 1.125 records per nanosecond and the ring's 1.0 flits per nanosecond for bursts of about 850 records to one remote die, because the watermarks for the other dies take about one ring slot in 32 and ``prim_ready`` keeps room for the records in flight.
 
 Clocks
 ------
@@ -178,6 +178,8 @@ Test modes
      - 0
      - ``core_clk``, ``ring_clk``, one pulse pair each
      - bounded as in func, since the pairs share no phase
+
+Every crossing between clock domains ends on the first stage of a synchronizer and is bounded with ``set_max_delay -ignore_clock_latency`` to the launching clock's period, at most one ring period, less the 80 ps skew target (808.9 ps from ``core_clk``, 920 ps from ``ring_clk`` and ``scan_clk``). A Gray pointer stays coherent only while its bits arrive within one period of the launching clock, and the bound leaves out the launching tree, whose skew the 80 ps covers.
 
 Scan is full scan, with separate chains for each domain: eight CORE chains on ``scan_core_in`` and ``scan_core_out`` and four RING chains on ``scan_ring_in`` and ``scan_ring_out``. ASAP7 scan flops have no asynchronous reset, so every flop resets synchronously except the reset synchronizers and the controllers' own flops, which are not on chains. No chain ends on the first stage of a synchronizer.
 
