@@ -258,6 +258,23 @@ check-clock-tree-fault:
 	  $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_late_sink.txt --modes func \
 	  --insertion-max $(INSERTION_MAX_PS) --skew-max $(SKEW_MAX_PS) --macro-pins $(MACRO_CLOCK_PINS))
 
+# Crossing bounds of the synthesized netlist in every mode, against the launching period less the skew target
+CROSSING_FAULT_DIR    := $(CHECKS_DIR)/crossing_bounds_fault
+CHECK_CROSSING_BOUNDS := THREADS=2 SKEW_PS=$(SKEW_MAX_PS) $(OPENROAD) -exit -no_init scripts/check_crossing_bounds.tcl
+
+.PHONY: check-crossing-bounds check-crossing-bounds-fault
+
+check-crossing-bounds:
+	$(CHECK_CROSSING_BOUNDS)
+
+# The check must fail on crossings bounded to the capturing period, 1000 ps from core_clk into ring_clk
+check-crossing-bounds-fault:
+	mkdir -p $(CROSSING_FAULT_DIR)
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(CROSSING_FAULT_DIR)/
+	sed -f tests/cases/pbx_common_long_crossing.sed constraints/pbx_common.sdc > $(CROSSING_FAULT_DIR)/pbx_common.sdc
+	$(call expect_fault,crossing_bounds_fault,FAIL  func core_clk to ring_clk: [0-9]* of [0-9]* endpoints over,\
+	  SDC_DIR=$(CROSSING_FAULT_DIR) $(CHECK_CROSSING_BOUNDS))
+
 # Scan enable tree from its port to every SE pin, at SS and FF
 report-scan-enable:
 	mkdir -p $(CHECKS_DIR)
@@ -482,9 +499,9 @@ signoff-function:
 
 # Whole sign-off from the sources: the layout to GDS, every signoff check, then the project's own
 # checks and their deliberate faults. It takes hours and runs outside CI.
-OWN_CHECKS ?= check-floorplan check-placed check-chains check-routed-layout check-slvt check-power-sources check-clock-tree \
+OWN_CHECKS ?= check-floorplan check-placed check-crossing-bounds check-chains check-routed-layout check-slvt check-power-sources check-clock-tree \
   report-scan-enable check-abstract check-views occ occ-netlist sim-reset sim-scan sim-netlist-rates \
-  check-floorplan-fault check-placed-faults check-layout-faults check-abstract-fault check-views-fault occ-fault \
+  check-floorplan-fault check-placed-faults check-crossing-bounds-fault check-layout-faults check-abstract-fault check-views-fault occ-fault \
   occ-netlist-fault sim-reset-fault sim-scan-fault sim-netlist-rates-fault
 
 .PHONY: signoff

@@ -12,7 +12,7 @@ from pathlib import Path
 PYTEST = ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider"]
 
 # Lines of a check's log that are shown while it runs
-PROGRESS = re.compile(r"^(\[pbx\] |FAIL  |check_placed |check_floorplan: |SIGNOFF |.*: the check failed on its fault)")
+PROGRESS = re.compile(r"^(\[pbx\] |FAIL  |check_placed |check_floorplan: |check_crossing_bounds: |SIGNOFF |.*: the check failed on its fault)")
 
 
 def function_checks():
@@ -33,6 +33,7 @@ def flow_checks(build, threads):
         ("flow to placement", ["make", "place"] + settings),
         ("floorplan rules", ["make", "check-floorplan"] + settings),
         ("placed database", ["make", "check-placed"] + settings),
+        ("crossing bounds", ["make", "check-crossing-bounds", "check-crossing-bounds-fault"] + settings),
         ("sign-off early", ["signoff", "run", "signoff/pbx.toml", "--early", f"{build}/pbx/place.odb",
                             "--out", f"{build}/signoff_early"]),
         ("placed check faults", ["make", "check-placed-faults"] + settings),
