@@ -404,3 +404,8 @@ Still missed after this change:
 - A one-pulse CORE controller is caught only in the capture from functional mode. After a shift the CORE registers hold scan data, and no CORE output content is judged in capture.
 - The three-edge bound for a mode change is not in the interface. A controller that met the interface with a longer or shorter synchronizer would need a different bound.
 - A lost first trigger, noted as unseen in the section before, is now caught by the binner check of that trigger, since no record leaves. ``ring_out`` alone could not show it, because the first trigger brings the held flit either way.
+
+Ring restart and merge rate
+---------------------------
+
+The RTL of ecb2222 changes the receiver and the merge, and the bench gained a restart phase in ``ring_reset`` and a rate phase in ``order`` (commit 5dee701, both described in ``runs/repair_build.rst``). ``signoff run signoff/pbx.toml --only lock,design,bench,coverage,mutants`` on commit 8655941, in CI, passed: lines and branches 100% (520 and 203 points), 27 of 30 mutants caught over all modules (one more proved equivalent) and 20 of 20 control mutants. The three survivors are mutants 0, 7 and 29 of the table above, for the reasons given there. The control draw no longer holds mutants 108 and 109, and the new lines of the receiver (``store_flush``) and the merge (``skip``, ``mark_ahead``, ``buffer_watermark``) gave no survivor in this draw. Control mutant 91, the reset of ``store_flush`` stuck at 0, is caught by ``core_reset``.

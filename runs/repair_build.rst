@@ -1,0 +1,59 @@
+Repair build
+============
+
+This build repairs three faults of release 1.1: entry flits lost after a ring reset, idle binner cycles behind a watermark in the merge, and crossing bounds longer than the launching clock's period. Each fault first got a test that fails on the release 1.1 sources (commit 9bae1ca) and passes on the repair (commit ecb2222). The repair changes RTL and constraints, so the layout was built anew from a clean checkout of ecb2222 on 8 threads.
+
+Ring stop after a ring reset
+----------------------------
+
+Either reset resets both sides of every two-clock store, and the store's flush runs only after both resets have ended. The receiver treated a queue as stopped only from a CORE reset (``core_flush``), and the ring reset cleared that flag. R1 takes flits from the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises, while the ingress queues are ready again from about the 12th. An entry flit for this die in between counted as an overflow: ``ring_error`` rose and stayed high, a watermark earned no credit, and a map configuration entry was never written.
+
+The receiver now treats a queue as stopped from either reset until its store is ready (``store_flush``). Such an entry is dropped without ``ring_error`` and a dropped record or watermark returns its credit. The interface states when the ring stop takes entries again. Counted with every synchronizer resolving late, the flush reaches RUN at the 18th edge and the receiver's stop clears at the 19th, so the interface gives the 19th edge and the adapters send from it.
+
+The ``ring_reset`` run gained a restart phase. Each trial holds ``ring_rst_n`` low for 10 ring cycles, sends a credit configuration at edge 3 and one entry flit from ``die_id + 1`` at edge k, a watermark or a map configuration entry, for every k from 1 to 21 at three ``core_clk`` phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - 9bae1ca
+     - ``BENCH FAIL 137 errors``, for example ``ring_error set after a watermark captured at edge 3`` and ``1 credits back to die 2 for 2 watermarks, the first captured at edge 4 and discarded``, at every edge from 3 to 11
+   * - ecb2222
+     - pass; entries written from edge 13 (phases 0.1 and 0.45) and 14 (phase 0.8), ``ring_error`` low at every edge
+
+Merge rate behind a watermark
+-----------------------------
+
+The pairwise compare used the entry behind an advancing head only when that entry was a record. A watermark there counted only after it had reached the head and been stored, one cycle later. Separately, a watermark behind a record that waited at the head moved into the head when the record left and held it for one cycle before the record behind it.
+
+The compare now counts a watermark behind another source's advancing head as stored in the next cycle (``buffer_covers``). A watermark behind a record that waits at the head is taken from the prefetch into the stored watermark (``skip``), and the leaving record's tag no longer overwrites that later one (``mark_ahead``). The ``order`` run gained the two inputs of the rate rule as a phase of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - 9bae1ca
+     - ``2 idle core_clk cycles among the 10 records with bin_ready high: 1 before A 1 before B``, and ``1 before A 1 before C`` on the second input
+   * - ecb2222
+     - 10 records on 10 consecutive cycles, C in the cycle after A
+
+A watermark that reaches a head in the same cycle as the record in front of it leaves still takes that head for one cycle, so a record behind such a watermark leaves one cycle late. Reading the merge source shows it; no run measures it. Taking the record behind the watermark in the same cycle would need a second compare per pair against the prefetch's next entry, on the merge's setup paths.
+
+Crossing bounds
+---------------
+
+The crossing loop of the common constraints bounded every path into a synchronizer's first stage by the capturing period, capped at 1000 ps. The bucket write pointers and flush states and the ingress queue read pointers and flush states are launched on ``core_clk`` (888.888 ps) and got 1000 ps. A Gray pointer stays coherent only while its bits arrive within one launching period, and ``-ignore_clock_latency`` leaves out the launching tree's skew. Each crossing is now bounded to the launching period, at most one ring period, less the 80 ps skew target: 808.9 ps from ``core_clk``, 920 ps from ``ring_clk`` and ``scan_clk``.
+
+The new own check ``check-crossing-bounds`` reads the bound that the timer applies to every crossing endpoint of the synthesized netlist in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - Result
+   * - 9bae1ca
+     - ``FAIL``, 120 endpoints over the limit at 1000 ps: the 57 ``core_clk`` pointers into ``ring_clk`` stages and both grant stages in func and capture, and the grant stages in shift
+   * - ecb2222
+     - ``PASS``, 240 crossing endpoints, 0 over the limit, 0 without a bound
