@@ -57,3 +57,43 @@ The new own check ``check-crossing-bounds`` reads the bound that the timer appli
      - ``FAIL``, 120 endpoints over the limit at 1000 ps: the 57 ``core_clk`` pointers into ``ring_clk`` stages and both grant stages in func and capture, and the grant stages in shift
    * - ecb2222
      - ``PASS``, 240 crossing endpoints, 0 over the limit, 0 without a bound
+
+Flow
+----
+
+The build ran ``make gds`` on 8 threads in a clean checkout of ecb2222. Its stages up to ``eco_last`` read no file that later commits changed. The RTL adds four flops (``mark_ahead``), so the scan enable tree serves 10,283 ``SE`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synth, floorplan, scan, place
+     - 58, 17, 83, 258 s
+     - 40 spare groups of 720 cells, a scan enable tree of 429 leaves, 27 branches and 5 trunks; 51.9% utilization placed
+   * - cts (build, shift, func)
+     - 31, 67, 70 s
+     - CORE 44.7 ps and RING 62.2 ps of skew at the tree stage; 4,607 shift and 235 functional hold buffers; setup +10.7 / +35.2 ps
+   * - grt (func, shift)
+     - 393, 57 s
+     - 291 slew buffers on 149 nets; setup +9.8 / +43.3 ps, hold +10.0 ps on the global routes; no overflow
+   * - route
+     - 2,955 s
+     - 0 router violations; setup -17.2 / +14.4 ps (6 CORE endpoints in the merge compare and heads), hold +5.6 ps on ``route.spef``
+   * - eco (shift, func)
+     - 85, 2,729 s
+     - 57 setup endpoints repaired by 12 cells resized, 11 of them to a faster flavour; setup +8.3 / +21.4 ps, hold +7.7 ps on ``eco.spef``
+   * - eco_slew (split, shift, func)
+     - 2,626, 97, 2,470 s
+     - 4 clock leaves split, 16 macro clock buffers resized, 2 slew and 42 hold buffers, 595 nets routed again; one DRT-1231 stop in each of the split and func passes, whose continued routes ended with 86 and 25 violations; setup +8.3 / +24.8 ps, hold +10.0 ps
+   * - eco_last
+     - 2,730 s
+     - one slew buffer, 2 cells to a faster flavour, every signal net routed from its guides with 0 violations; setup +9.1 / +19.2 ps, hold +8.4 ps on ``eco_last.spef``; 54% utilization
+   * - eco_clock, edit pass (stopped)
+     - about 1,200 s
+     - no register file clock pin over 340 ps (0 of 42), so nothing to edit; its route stopped on DRT-1231 at ``u_ring.u_sender.g_bucket[1].u_prefetch.last_valid`` and was still iterating (95, then 57 violations) when the build was stopped
+
+The worst route paths ran from the merge's registered tags (``buffer_tag``) and ``head_map`` through the new watermark compare into ``u_merge.u_compare.older`` and the prefetch heads. An ``INVx1`` drove 13.1 fF there with 203 ps of slew, and the ECO's resizing cleared them. The crossing bounds held with margin at every stage: the ``path_delay`` group read +44.8 to +53.2 ps.
+
+The clock ECO had nothing to edit on this layout, and its route over the whole die stopped on a pin that no edit touched, as the slew ECO's routes did. Commit ce92c41 therefore takes ``eco_clock`` out of the build (``FINAL_FROM`` is ``eco_last``), and the checkout was brought to that commit before ``final`` ran. No stage up to ``eco_last`` reads a file that changed.
