@@ -97,3 +97,62 @@ The build ran ``make gds`` on 8 threads in a clean checkout of ecb2222. Its stag
 The worst route paths ran from the merge's registered tags (``buffer_tag``) and ``head_map`` through the new watermark compare into ``u_merge.u_compare.older`` and the prefetch heads. An ``INVx1`` drove 13.1 fF there with 203 ps of slew, and the ECO's resizing cleared them. The crossing bounds held with margin at every stage: the ``path_delay`` group read +44.8 to +53.2 ps.
 
 The clock ECO had nothing to edit on this layout, and its route over the whole die stopped on a pin that no edit touched, as the slew ECO's routes did. Commit ce92c41 therefore takes ``eco_clock`` out of the build (``FINAL_FROM`` is ``eco_last``), and the checkout was brought to that commit before ``final`` ran. No stage up to ``eco_last`` reads a file that changed.
+
+Sign-off
+--------
+
+``final`` and ``gds`` read ``eco_last`` in 6 minutes, and ``make views VIEWS_JOBS=6`` compared 30,534 figures at all 935 ports in 9 mode-corners in 3.4 minutes and passed, with a smallest margin of 0.001 ps. The abstract was unchanged and the 18 models were committed (26e0e7a). ``make signoff SIGNOFF_ARGS=--record VIEWS_JOBS=6`` in the same checkout, brought to that commit, found every stage up to date, wrote the views again and ran ``signoff``::
+
+   PASS  slack        60 of 60 items passed, 144 s
+   PASS  clocks       21 of 21 items passed, 667 s
+   PASS  crossings    11 of 11 items passed, 77 s
+   SIGNOFF PASS pbx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Release 1.1 against the repair build, ``signoff`` and own checks
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Repair build
+   * - Setup slack, worst mode and corner
+     - +10.6 ps
+     - +9.1 ps (func and capture at SS, ``u_merge.g_source[2].u_source.head_data[1]`` to ``u_merge.u_compare.older[5]``)
+   * - Hold slack, worst mode and corner
+     - +9.8 ps
+     - +8.4 ps (FF, a sender prefetch register's scan input)
+   * - CORE / RING insertion at SS (limit 350 ps)
+     - 344.9 / 323.9 ps
+     - 334.8 / 315.8 ps
+   * - CORE / RING skew at SS (limit 80 ps)
+     - 58.8 / 61.7 ps
+     - 55.2 / 55.6 ps
+   * - Clock pin slew at TT (limit 60 ps)
+     - 43.8 ps
+     - 41.3 ps
+   * - Port register skew, core / ring, SS
+     - 35.1 / 36.6 ps
+     - 12.8 / 16.5 ps
+   * - Static IR drop at SS
+     - 1.04%
+     - 0.87% (VDD), 0.84% (VSS)
+   * - Cell area
+     - 8,014.5 um2
+     - 7,953.3 um2
+   * - Power at SS on the workload
+     - 150.0 mW
+     - 149.8 mW
+   * - Timed and excepted endpoints
+     - 78,376 and 12,706
+     - 78,404 and 12,706
+   * - Utilization, SLVT share
+     - 53.9%, 1.4%
+     - 53.6%, 1.5%
+   * - Scan enable, latest ``SE`` arrival and worst slew at SS
+     - 538.2 ps, 154.3 ps
+     - 535.0 ps, 152.3 ps over 10,283 pins
+
+The worst setup paths of func and capture all end in the merge (``repair_build.png``, drawn by ``make picture``): at the pairwise compare registers ``u_merge.u_compare.older`` (+9.1 to +17.7 ps), at ``u_merge.buffer_tag[22]`` and at two bucket write registers (``bucket_data``). In shift the ten worst are the ``die_id`` bounds into the sender's prefetch registers (+53.2 to +57.6 ps). The crossing bounds of 808.9 and 920 ps are met: the flow's ``path_delay`` group, which holds them with the asynchronous inputs' 888 ps bound, reads +53.2 ps at worst, on a ``die_id`` path.
+
+All 27 own checks and fault runs passed after it (``own checks: 27 passed, 0 open, 0 failed``), among them ``check-crossing-bounds`` on the synthesized netlist and its fault, ``check-clock-tree`` (figures above), ``sim-scan`` (10,363 scan flops on 12 chains, the 80 spares off the chains) and ``sim-netlist-rates`` (1,000 per 1,000 cycles on all three links and a pass-through of 4 ring cycles on the final netlist). The sign-off run took 702 s and the whole ``make signoff`` 40.5 minutes on the built layout.
+
+Not run on this build: ``make model`` (the Murphi models, which do not model the merge source's new watermark step), the clock slew at the register file clock pins, which ``signoff`` does not judge, and an exception table by ``scripts/exception_table.py``; ``signoff`` counted 12 exceptions over 12,706 endpoints, as on release 1.1.

@@ -124,6 +124,15 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - 0
      - 0
      - 8,014
+   * - Repair build (release 1.2), ``make signoff``
+     - ecb2222, at ce92c41 from final, 26e0e7a for the sign-off
+     - ``SIGNOFF PASS``, own checks 27 of 27
+     - +9.1 / +19.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,953
 
 Records:
 
@@ -136,6 +145,7 @@ Records:
 - ``closure_pass.rst``: the second whole sign-off run, with the new grid, trees and repairs, and the slew ECO stage that followed it.
 - ``release_build.rst``: the clean run that signs the design off (``SIGNOFF PASS``), with the last slew ECO stage, and the layout picture ``final.png``.
 - ``release_1_1.rst``: the two release 1.1 builds with spare cells, the scan enable tree and the exception counts, the fixes of the tree and the ECO routes, the first sign-off run and its CORE insertion miss, the clock ECO and the release sign-off run, with the worst path picture ``release_1_1.png``.
+- ``repair_build.rst``: the three faults of release 1.1 (entry flits after a ring reset, the merge's rate behind a watermark, the crossing bound), their tests, and the clean build and sign-off of release 1.2, with the worst path picture ``repair_build.png``.
 - ``handoff_views.rst``: the hand-off views, the late and early timing models and their comparison with the flat timing at every port.
 - ``netlist_rates.rst``: the link rates and the pass-through on a routed netlist.
 - ``protocol_models_run.rst``: a ``make model`` run of both Murphi models.

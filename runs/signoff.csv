@@ -3,16 +3,16 @@ pbx,bench_bin_per_kcycle,1000
 pbx,bench_pass_cycles,4
 pbx,bench_prim_per_kcycle,1000
 pbx,bench_ring_per_kcycle,1000
-pbx,cell_area_um2,8014.45
+pbx,cell_area_um2,7953.33
 pbx,core_area_um2,25436.9
 pbx,die_area_um2,26873.9
 pbx,excepted_endpoints,12706
 pbx,exceptions,12
-pbx,hold_slack_ns,0.009773
-pbx,max_delays_ns,7.77689
+pbx,hold_slack_ns,0.008445
+pbx,max_delays_ns,7.61689
 pbx,period_ns,0.888888
-pbx,power_mw,150.039
-pbx,setup_slack_ns,0.010568
-pbx,synth_cells,44804
-pbx,timed_endpoints,78376
-pbx,wire_length_um,562141
+pbx,power_mw,149.755
+pbx,setup_slack_ns,0.009063
+pbx,synth_cells,44205
+pbx,timed_endpoints,78404
+pbx,wire_length_um,567536
