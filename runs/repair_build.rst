@@ -153,6 +153,8 @@ Sign-off
 
 The worst setup paths of func and capture all end in the merge (``repair_build.png``, drawn by ``make picture``): at the pairwise compare registers ``u_merge.u_compare.older`` (+9.1 to +17.7 ps), at ``u_merge.buffer_tag[22]`` and at two bucket write registers (``bucket_data``). In shift the ten worst are the ``die_id`` bounds into the sender's prefetch registers (+53.2 to +57.6 ps). The crossing bounds of 808.9 and 920 ps are met: the flow's ``path_delay`` group, which holds them with the asynchronous inputs' 888 ps bound, reads +53.2 ps at worst, on a ``die_id`` path.
 
-All 27 own checks and fault runs passed after it (``own checks: 27 passed, 0 open, 0 failed``), among them ``check-crossing-bounds`` on the synthesized netlist and its fault, ``check-clock-tree`` (figures above), ``sim-scan`` (10,363 scan flops on 12 chains, the 80 spares off the chains) and ``sim-netlist-rates`` (1,000 per 1,000 cycles on all three links and a pass-through of 4 ring cycles on the final netlist). The sign-off run took 702 s and the whole ``make signoff`` 40.5 minutes on the built layout.
+``signoff run signoff/pbx.toml --release --out build/signoff/release`` on the same build, with ``signoff/pending`` empty, ended ``SIGNOFF PASS pbx: 30 passed`` in 835 s. CI (``.ci/run`` with an empty HOME in a clean clone of commit 542ba44) passed 13 of 13 in 17.9 minutes.
+
+All 27 own checks and fault runs passed after the sign-off run (``own checks: 27 passed, 0 open, 0 failed``), among them ``check-crossing-bounds`` on the synthesized netlist and its fault, ``check-clock-tree`` (figures above), ``sim-scan`` (10,363 scan flops on 12 chains, the 80 spares off the chains) and ``sim-netlist-rates`` (1,000 per 1,000 cycles on all three links and a pass-through of 4 ring cycles on the final netlist). The sign-off run took 702 s and the whole ``make signoff`` 40.5 minutes on the built layout.
 
 Not run on this build: ``make model`` (the Murphi models, which do not model the merge source's new watermark step), the clock slew at the register file clock pins, which ``signoff`` does not judge, and an exception table by ``scripts/exception_table.py``; ``signoff`` counted 12 exceptions over 12,706 endpoints, as on release 1.1.
