@@ -32,7 +32,8 @@ module pbx_merge
   logic [SOURCES-1:0]    buffer_watermark;
   logic [TAG_BITS-1:0]   buffer_tag [SOURCES];
   logic [SOURCES-1:0]    advance;
-  logic [SOURCES-1:0]    skip;
+  logic [SOURCES-1:0]    fold;
+  logic [TAG_BITS-1:0]   fold_tag [SOURCES];
   logic [SOURCES-1:0]    mark_ahead;
   logic [SOURCES-1:0]    mark_write;
   logic [TAG_BITS-1:0]   mark_tag [SOURCES];
@@ -74,12 +75,13 @@ module pbx_merge
       .buffer_watermark(buffer_watermark[source]),
       .buffer_tag(buffer_tag[source]),
       .advance(advance[source]),
-      .skip(skip[source]),
+      .fold(fold[source]),
+      .fold_tag(fold_tag[source]),
       .mark_ahead(mark_ahead[source])
     );
 
     assign head_tag[source] = head_data[source][ENTRY_TAG_LSB +: TAG_BITS];
-    assign mark_tag[source] = skip[source] ? buffer_tag[source] : head_tag[source];
+    assign mark_tag[source] = fold[source] ? fold_tag[source] : head_tag[source];
   end
 
   // Pick the record that leaves
@@ -92,7 +94,7 @@ module pbx_merge
   // Drop every other non-record head in the cycle it arrives
   assign pop = emit | head_watermark | head_reserved | map_take;
   assign mark_update = (emit & ~mark_ahead) | head_watermark;
-  assign mark_write = mark_update | skip;
+  assign mark_write = mark_update | fold;
 
   pbx_watermark_store #(
     .SOURCES(SOURCES)

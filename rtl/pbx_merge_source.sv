@@ -19,7 +19,8 @@ module pbx_merge_source
   output logic                  buffer_watermark,
   output logic [TAG_BITS-1:0]   buffer_tag,
   output logic                  advance,
-  output logic                  skip,
+  output logic                  fold,
+  output logic [TAG_BITS-1:0]   fold_tag,
   output logic                  mark_ahead
 );
 
@@ -27,8 +28,18 @@ module pbx_merge_source
   logic                  buffer_valid;
   logic [ENTRY_BITS-1:0] buffer_data;
   logic [1:0]            buffer_kind;
+  logic                  next_valid;
+  logic [ENTRY_BITS-1:0] next_data;
+  logic                  last_valid;
+  logic [ENTRY_BITS-1:0] last_data;
+  logic                  next_watermark;
+  logic                  last_watermark;
   logic                  head_valid;
-  logic                  take;
+  logic                  skip;
+  logic                  stack;
+  logic                  merge_marks;
+  logic [1:0]            behind;
+  logic [1:0]            take;
 
   // Read ahead of the macro
   // Keep the head in its own register in front of the three-entry prefetch.
@@ -46,9 +57,11 @@ module pbx_merge_source
     .fifo_data(source_data),
     .head_valid(buffer_valid),
     .head_data(buffer_data),
-    .next_valid(),
-    .next_data(),
-    .pop(take)
+    .next_valid(next_valid),
+    .next_data(next_data),
+    .last_valid(last_valid),
+    .last_data(last_data),
+    .pop_count(take)
   );
 
   assign buffer_kind = buffer_data[ENTRY_KIND_LSB +: ENTRY_KIND_BITS];
@@ -60,17 +73,51 @@ module pbx_merge_source
   assign head_valid = head_record || head_watermark || head_map || head_reserved;
   assign advance = pop || !head_valid;
 
-  // Take a watermark from behind a waiting record into the stored watermark,
-  // so that the record behind it follows the head without an idle cycle
+  // Fold watermarks that stand behind a record head
+  // A watermark in the prefetch's head behind a waiting record, and any run of
+  // watermarks right behind a record that moves up, goes straight into the
+  // stored watermark. Otherwise it would take the head for a cycle after the
+  // record leaves, and the record behind it would leave a cycle late.
+  assign next_watermark = next_valid && next_data[ENTRY_KIND_LSB +: ENTRY_KIND_BITS] == KIND_WATERMARK;
+  assign last_watermark = last_valid && last_data[ENTRY_KIND_LSB +: ENTRY_KIND_BITS] == KIND_WATERMARK;
+  assign behind = next_watermark ? (last_watermark ? 2'd2 : 2'd1) : 2'd0;
+
   assign skip = buffer_watermark && head_record && !pop;
-  assign take = (advance && buffer_valid) || skip;
+  assign stack = advance && buffer_record && next_watermark;
+  assign fold = skip || stack;
+
+  // Keep only the last tag of a run of watermarks
+  always_comb begin
+    if (next_watermark && last_watermark) begin
+      fold_tag = last_data[ENTRY_TAG_LSB +: TAG_BITS];
+    end else if (next_watermark) begin
+      fold_tag = next_data[ENTRY_TAG_LSB +: TAG_BITS];
+    end else begin
+      fold_tag = buffer_tag;
+    end
+  end
+
+  // A watermark that moves up to the head takes the run behind it along
+  assign merge_marks = advance && buffer_watermark && next_watermark;
+
+  always_comb begin
+    if (skip || (advance && (buffer_record || buffer_watermark))) begin
+      take = 2'd1 + behind;
+    end else if (advance && buffer_valid) begin
+      take = 2'd1;
+    end else begin
+      take = 2'd0;
+    end
+  end
 
   // Keep the head's tag out of the stored watermark once a later one is in
   always_ff @(posedge clk) begin
-    if (reset || advance) begin
+    if (reset) begin
       mark_ahead <= 1'b0;
-    end else if (skip) begin
+    end else if (fold) begin
       mark_ahead <= 1'b1;
+    end else if (advance) begin
+      mark_ahead <= 1'b0;
     end
   end
 
@@ -91,6 +138,9 @@ module pbx_merge_source
   always_ff @(posedge clk) begin
     if (advance) begin
       head_data <= buffer_data;
+    end
+    if (merge_marks) begin
+      head_data[ENTRY_TAG_LSB +: TAG_BITS] <= fold_tag;
     end
   end
 

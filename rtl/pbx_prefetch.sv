@@ -14,11 +14,11 @@ module pbx_prefetch
   output logic [ENTRY_BITS-1:0] head_data,
   output logic                  next_valid,
   output logic [ENTRY_BITS-1:0] next_data,
-  input  logic                  pop
+  output logic                  last_valid,
+  output logic [ENTRY_BITS-1:0] last_data,
+  input  logic [1:0]            pop_count
 );
 
-  logic                  last_valid;
-  logic [ENTRY_BITS-1:0] last_data;
   logic                  in_flight;
   logic                  room;
   logic [2:0]            keep_valid;
@@ -31,19 +31,34 @@ module pbx_prefetch
   assign room = !last_valid && !(next_valid && in_flight);
   assign fifo_read = !reset && room && fifo_count != '0;
 
-  // Move the entries down on a pop
+  // Move the entries down by the number popped
   always_comb begin
-    if (pop) begin
-      keep_valid = {1'b0, last_valid, next_valid};
-      keep_data[0] = next_data;
-      keep_data[1] = last_data;
-      keep_data[2] = last_data;
-    end else begin
-      keep_valid = {last_valid, next_valid, head_valid};
-      keep_data[0] = head_data;
-      keep_data[1] = next_data;
-      keep_data[2] = last_data;
-    end
+    case (pop_count)
+      2'd0: begin
+        keep_valid = {last_valid, next_valid, head_valid};
+        keep_data[0] = head_data;
+        keep_data[1] = next_data;
+        keep_data[2] = last_data;
+      end
+      2'd1: begin
+        keep_valid = {1'b0, last_valid, next_valid};
+        keep_data[0] = next_data;
+        keep_data[1] = last_data;
+        keep_data[2] = last_data;
+      end
+      2'd2: begin
+        keep_valid = {2'b00, last_valid};
+        keep_data[0] = last_data;
+        keep_data[1] = last_data;
+        keep_data[2] = last_data;
+      end
+      default: begin
+        keep_valid = 3'b000;
+        keep_data[0] = last_data;
+        keep_data[1] = last_data;
+        keep_data[2] = last_data;
+      end
+    endcase
   end
 
   // Put the arriving entry into the first free slot

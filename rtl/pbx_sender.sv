@@ -64,7 +64,9 @@ module pbx_sender
       .head_data(head_data[bucket]),
       .next_valid(),
       .next_data(),
-      .pop(pick[bucket] && send)
+      .last_valid(),
+      .last_data(),
+      .pop_count({1'b0, pick[bucket] && send})
     );
 
     assign head_watermark[bucket] = head_data[bucket][ENTRY_KIND_LSB +: ENTRY_KIND_BITS] == KIND_WATERMARK;

@@ -569,6 +569,62 @@ module pbx_merge_tb;
     window_end = 0;
   endtask
 
+  // Records behind watermarks at full rate. The listed entries wait in the
+  // FIFOs with bin_ready low, so that the prefetches are full when it rises.
+  // Every source but the waiting one first holds eight records ahead of it.
+  // Kinds: r record, w watermark. The first record of the source waits.
+  task automatic behind_test(input int source, input string pattern);
+    logic [TAG_BITS-1:0] base;
+    logic [TAG_BITS-1:0] tag;
+    int ahead;
+    int records;
+    longint first;
+    string late;
+    int errors_before;
+
+    restart();
+    errors_before = errors;
+    ready_percent = 0;
+    base = 16'(random32());
+    ahead = (source + 1) % SOURCES;
+    for (int index = 1; index <= 8; index++) begin
+      add_record(ahead, base + 16'(index));
+    end
+    tag = base + 16'd9;
+    records = 8;
+    for (int index = 0; index < pattern.len(); index++) begin
+      tag = tag + 16'd1 + 16'(random32() % 3);
+      if (pattern[index] == "r") begin
+        add_record(source, tag);
+        records++;
+      end else begin
+        add_watermark(source, tag);
+      end
+    end
+    for (int other = 0; other < SOURCES; other++) begin
+      add_watermark(other, tag + 16'd100);
+    end
+    preload();
+    writers_on = 1'b1;
+    step(20);
+    ready_percent = 100;
+    drain($sformatf("%s behind source %0d", pattern, source));
+
+    first = (delivery_cycle.size() != 0) ? delivery_cycle[0] : 0;
+    late = "";
+    for (int index = 1; index < delivery_cycle.size(); index++) begin
+      if (delivery_cycle[index] != delivery_cycle[index - 1] + 1) begin
+        late = {late, $sformatf(" %0d before record %0d", delivery_cycle[index] - delivery_cycle[index - 1] - 1, index + 1)};
+      end
+    end
+    if (delivery_cycle.size() != records || late != "") begin
+      error($sformatf("%s on source %0d: %0d records, idle cycles:%s", pattern, source, delivery_cycle.size(), late));
+    end
+    $display("behind: source %0d, %s after 8 records, %0d records in %0d cycles %s", source, pattern, records,
+             (delivery_cycle.size() != 0) ? delivery_cycle[delivery_cycle.size() - 1] - first + 1 : -1,
+             verdict(errors_before));
+  endtask
+
   // Random contents, rates, watermarks, configuration entries and bin_ready
   task automatic random_test(input int phase, input bit reset_inside);
     logic [TAG_BITS-1:0] base;
@@ -729,6 +785,7 @@ module pbx_merge_tb;
   endtask
 
   int streak_lengths [5] = '{1, 3, 4, 8, 40};
+  string behind_patterns [3] = '{"rwr", "rrwr", "rwwr"};
 
   initial begin
     int seed;
@@ -767,6 +824,13 @@ module pbx_merge_tb;
     sustained_test(LOOPBACK, 100);
     sustained_test(LOOPBACK, 70);
     sustained_test(1, 100);
+
+    // Watermarks between records of one source
+    for (int source = 0; source < SOURCES; source++) begin
+      foreach (behind_patterns[index]) begin
+        behind_test(source, behind_patterns[index]);
+      end
+    end
 
     // Random traffic, some phases cut by a CORE reset
     for (int phase = 0; phase < phases; phase++) begin

@@ -86,7 +86,9 @@ module pbx_prefetch_tb;
     .head_data(head_data),
     .next_valid(next_valid),
     .next_data(next_data),
-    .pop(pop)
+    .last_valid(),
+    .last_data(),
+    .pop_count({1'b0, pop})
   );
 
   // Run settings
