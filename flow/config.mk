@@ -4,7 +4,7 @@
 DESIGN          ?= pbx
 MAP_ENTRIES     ?= 512
 BUILD_DIR       ?= build/$(DESIGN)
-THREADS         ?= 8
+THREADS         ?= 12
 
 # Platform
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
