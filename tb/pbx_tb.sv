@@ -56,7 +56,8 @@ module pbx_tb;
 
   // Merge rate behind a leaving record
   localparam int MERGE_FAR_TAGS = 1000;
-  localparam int MERGE_RECORDS = 10;
+  // Most tags from one marker or record to the next on the primitive link
+  localparam int LINK_GAP = 64;
 
   typedef struct {
     int           serial;
@@ -3329,6 +3330,60 @@ module pbx_tb;
       core_cycles(300);
     endtask
 
+    // Let every entry reach its queue with the binner stalled, then raise bin_ready and judge the records that
+    // leave: each in its place in order, and one in every core_clk cycle from the one in which bin_ready rises
+    static task merge_transfers(logic [15:0] order [$], string names [$]);
+      int earlier;
+      int idle;
+      logic [15:0] tags [$];
+      int cycles [$];
+      string late;
+
+      earlier = bin_delivered;
+      for (int n = 0; n < 400 && model_queue.size() != 0; n++)
+        @(posedge ring_clk);
+      ring_cycles(40);
+      if (model_queue.size() != 0)
+        fail($sformatf("%0d entries of the die models not sent", model_queue.size()));
+      if (bin_delivered != earlier)
+        fail($sformatf("%0d records on bin_data with bin_ready low", bin_delivered - earlier));
+      send_rate = 160;
+
+      // Raise bin_ready and log the transfers, cycle 1 being the first edge with bin_ready high
+      @(posedge core_clk);
+      bin_mode = 0;
+      for (int cycle = 1; cycle <= 3 * order.size(); cycle++) begin
+        @(posedge core_clk);
+        if (seen_bin_valid && seen_bin_ready) begin
+          tags.push_back(seen_bin_data[15:0]);
+          cycles.push_back(cycle);
+        end
+      end
+      foreach (tags[n])
+        note($sformatf("record %s (%s) on bin_data in cycle %0d", hex_tag(tags[n]),
+                       n < order.size() && tags[n] == order[n] ? names[n] : "unexpected", cycles[n]));
+      if (tags.size() != order.size()) begin
+        fail($sformatf("%0d records on bin_data after bin_ready rose, %0d expected", tags.size(), order.size()));
+        return;
+      end
+      foreach (tags[n])
+        if (tags[n] != order[n])
+          fail($sformatf("record %s in place %0d on bin_data, %s %s expected", hex_tag(tags[n]), n + 1, names[n],
+                         hex_tag(order[n])));
+
+      // Count the cycles without a transfer, bin_ready being high from cycle 1
+      idle = cycles[order.size() - 1] - order.size();
+      late = "";
+      foreach (cycles[n])
+        if (cycles[n] != (n == 0 ? 1 : cycles[n - 1] + 1))
+          late = {late, $sformatf(" %0d before %s", cycles[n] - (n == 0 ? 1 : cycles[n - 1] + 1), names[n])};
+      if (idle != 0)
+        fail($sformatf("%0d idle core_clk cycles among the %0d records with bin_ready high:%s", idle, order.size(),
+                       late));
+      else
+        note($sformatf("%0d records in %0d consecutive core_clk cycles", order.size(), order.size()));
+    endtask
+
     // Ten records on bin_data in ten cycles from the one in which bin_ready rises. Eight come from the queue of
     // the die two ahead, then loopback record A. The last is B from the next die, which waits on the marker
     // behind A, or with behind set, loopback record C, which stands behind that marker.
@@ -3339,13 +3394,9 @@ module pbx_tb;
       int marker_index;
       int far_tag;
       int earlier;
-      int idle;
-      string names [MERGE_RECORDS];
-      logic [15:0] order [MERGE_RECORDS];
-      logic [15:0] tags [$];
-      int cycles [$];
+      string names [$];
+      logic [15:0] order [$];
       logic [191:0] far_mark;
-      string late;
       string last_name;
 
       bin_mode = 1;
@@ -3382,13 +3433,13 @@ module pbx_tb;
         push_ghost();
       far_tag = first_serial + stream.size() - 1;
       for (int n = 0; n < 8; n++) begin
-        order[n] = 16'(stream[first + n].serial);
-        names[n] = $sformatf("t+%0d", n + 1);
+        order.push_back(16'(stream[first + n].serial));
+        names.push_back($sformatf("t+%0d", n + 1));
       end
-      order[8] = 16'(stream[a_index].serial);
-      names[8] = "A";
-      order[9] = 16'(stream[last_index].serial);
-      names[9] = behind ? "C" : "B";
+      order.push_back(16'(stream[a_index].serial));
+      names.push_back("A");
+      order.push_back(16'(stream[last_index].serial));
+      names.push_back(behind ? "C" : "B");
       last_name = $sformatf("B of die %0d at t+15", die_plus(1));
       if (behind)
         last_name = "C at t+30 behind it";
@@ -3429,53 +3480,121 @@ module pbx_tb;
       if (offer_valid)
         fail("record A, the marker or record C not accepted on the primitive link");
 
-      // Let every entry reach its queue with the binner stalled
-      earlier = bin_delivered;
-      for (int n = 0; n < 400 && model_queue.size() != 0; n++)
-        @(posedge ring_clk);
-      ring_cycles(40);
-      if (model_queue.size() != 0)
-        fail($sformatf("%0d entries of the die models not sent", model_queue.size()));
-      if (bin_delivered != earlier)
-        fail($sformatf("%0d records on bin_data with bin_ready low", bin_delivered - earlier));
-      send_rate = 160;
-
-      // Raise bin_ready and log the transfers, cycle 1 being the first edge with bin_ready high
-      @(posedge core_clk);
-      bin_mode = 0;
-      for (int cycle = 1; cycle <= 3 * MERGE_RECORDS; cycle++) begin
-        @(posedge core_clk);
-        if (seen_bin_valid && seen_bin_ready) begin
-          tags.push_back(seen_bin_data[15:0]);
-          cycles.push_back(cycle);
-        end
-      end
-      foreach (tags[n])
-        note($sformatf("record %s (%s) on bin_data in cycle %0d", hex_tag(tags[n]),
-                       n < MERGE_RECORDS && tags[n] == order[n] ? names[n] : "unexpected", cycles[n]));
-      if (tags.size() != MERGE_RECORDS) begin
-        fail($sformatf("%0d records on bin_data after bin_ready rose, %0d expected", tags.size(), MERGE_RECORDS));
-        return;
-      end
-      foreach (tags[n])
-        if (tags[n] != order[n])
-          fail($sformatf("record %s in place %0d on bin_data, %s %s expected", hex_tag(tags[n]), n + 1, names[n],
-                         hex_tag(order[n])));
-
-      // Count the cycles without a transfer, bin_ready being high from cycle 1
-      idle = cycles[MERGE_RECORDS - 1] - MERGE_RECORDS;
-      late = "";
-      foreach (cycles[n])
-        if (cycles[n] != (n == 0 ? 1 : cycles[n - 1] + 1))
-          late = {late, $sformatf(" %0d before %s", cycles[n] - (n == 0 ? 1 : cycles[n - 1] + 1), names[n])};
-      if (idle != 0)
-        fail($sformatf("%0d idle core_clk cycles among the %0d records with bin_ready high:%s", idle, MERGE_RECORDS,
-                       late));
-      else
-        note($sformatf("%0d records in %0d consecutive core_clk cycles", MERGE_RECORDS, MERGE_RECORDS));
+      merge_transfers(order, names);
     endtask
 
-    // Two merge bursts with the ring and link settings of a fresh setup, then mixed traffic
+    // Offer one record or marker on the primitive link and wait until it is accepted
+    static task offer_link(int index, logic marker);
+      int earlier;
+      earlier = accepted_records + accepted_markers;
+      if (marker)
+        present_marker(index);
+      else begin
+        link_next = index;
+        next_item();
+      end
+      for (int n = 0; n < 100 && accepted_records + accepted_markers == earlier; n++)
+        @(posedge core_clk);
+    endtask
+
+    // Offer markers up to the tag at index last, as few as the gap between two markers allows
+    static task cover_link(int last);
+      while (!offer_valid && last_item_serial < stream[last].serial)
+        offer_link(clamp_to(last_item_serial + LINK_GAP - first_serial, last), 1'b1);
+    endtask
+
+    // Eleven records on bin_data in eleven cycles from the one in which bin_ready rises. Eight come from the queue
+    // of the die two ahead, then A1, A2 and C, with a watermark between A2 and C: in the loopback, from the marker
+    // after A2, or with from_queue set, in the queue of the next die. A1 waits at the head of its source while the
+    // eight leave, A2 reaches the head with the watermark right behind it, and C must leave in the next cycle.
+    static task merge_pair(logic from_queue);
+      int first;
+      int a_index;
+      int marker_index;
+      int c_index;
+      int far_tag;
+      logic [1:0] origin;
+      string names [$];
+      logic [15:0] order [$];
+      logic [191:0] far_mark;
+
+      bin_mode = 1;
+      source_on = 1'b0;
+      send_rate = 256;
+      for (int i = 0; i < 3; i++)
+        hold_watermarks[i] = 1'b1;
+      core_cycles(4);
+
+      // Tags t to t + 1000, A1, A2 and C from this die or from the next
+      origin = from_queue ? die_plus(1) : die_id;
+      push_ghost();
+      first = stream.size();
+      for (int n = 0; n < 8; n++)
+        push_record(die_plus(2), single_tile(die_id));
+      push_ghost();
+      push_record(origin, single_tile(die_id));
+      a_index = stream.size() - 1;
+      push_record(origin, single_tile(die_id));
+      repeat (9)
+        push_ghost();
+      marker_index = stream.size() - 1;
+      repeat (9)
+        push_ghost();
+      push_record(origin, single_tile(die_id));
+      c_index = stream.size() - 1;
+      while (stream.size() - first < MERGE_FAR_TAGS)
+        push_ghost();
+      far_tag = first_serial + stream.size() - 1;
+      for (int n = 0; n < 8; n++) begin
+        order.push_back(16'(stream[first + n].serial));
+        names.push_back($sformatf("t+%0d", n + 1));
+      end
+      order.push_back(16'(stream[a_index].serial));
+      names.push_back("A1");
+      order.push_back(16'(stream[a_index + 1].serial));
+      names.push_back("A2");
+      order.push_back(16'(stream[c_index].serial));
+      names.push_back("C");
+      note($sformatf("t is %s: records t+1 to t+8 of die %0d, A1 at t+10, A2 at t+11 and C at t+30 of %s, %s",
+                     hex_tag(16'(stream[first - 1].serial)), die_plus(2),
+                     from_queue ? $sformatf("die %0d", die_plus(1)) : "this die",
+                     $sformatf("watermark t+20 between A2 and C, watermarks at t+%0d", MERGE_FAR_TAGS)));
+
+      // Fill the model queues by hand, so that the models add nothing of their own
+      for (int i = 0; i < 3; i++) begin
+        model_next[i] = stream.size();
+        model_last_written[i] = far_tag;
+      end
+      far_mark = watermark_entry(16'(far_tag));
+      for (int n = 0; n < 8; n++)
+        push_model(1, ITEM_RECORD, stream[first + n].entry);
+      push_model(1, ITEM_WATERMARK, far_mark);
+      if (from_queue) begin
+        push_model(0, ITEM_RECORD, stream[a_index].entry);
+        push_model(0, ITEM_RECORD, stream[a_index + 1].entry);
+        push_model(0, ITEM_WATERMARK, watermark_entry(16'(stream[marker_index].serial)));
+        push_model(0, ITEM_RECORD, stream[c_index].entry);
+      end
+      push_model(0, ITEM_WATERMARK, far_mark);
+      push_model(2, ITEM_WATERMARK, far_mark);
+
+      // Offer marker t, A1, A2, marker t+20 and C on the primitive link, then markers up to t+1000 as the gap
+      // rule needs. With from_queue set the link carries the markers alone, which leave only watermarks in the
+      // loopback.
+      if (!from_queue) begin
+        offer_link(first - 1, 1'b1);
+        offer_link(a_index, 1'b0);
+        offer_link(a_index + 1, 1'b0);
+        offer_link(marker_index, 1'b1);
+        offer_link(c_index, 1'b0);
+      end
+      cover_link(stream.size() - 1);
+      if (offer_valid)
+        fail("a record or marker up to t+1000 not accepted on the primitive link");
+      merge_transfers(order, names);
+    endtask
+
+    // Four merge bursts with the ring and link settings of a fresh setup, then mixed traffic
     static task merge_rate();
       pass_rate = 64;
       send_rate = 160;
@@ -3486,6 +3605,12 @@ module pbx_tb;
       quiet(3000, 1'b1);
       note("marker between A and C in the loopback, A waiting at the head");
       merge_burst(1'b1);
+      quiet(3000, 1'b1);
+      note("marker right behind A2 in the loopback, C must follow A2 in the next cycle");
+      merge_pair(1'b0);
+      quiet(3000, 1'b1);
+      note("watermark right behind A2 in the queue of the next die, C must follow A2 in the next cycle");
+      merge_pair(1'b1);
       quiet(3000, 1'b1);
       traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
       go();
