@@ -243,7 +243,7 @@ At power-up the clock controllers pass no clock for up to 11 PLL cycles. Bring t
 2. Start ``core_clk`` and ``ring_clk`` with both resets low. ``scan_clk`` may stay stopped low.
 3. Keep both resets low for at least 20 cycles of each fast clock after the clocks start, then release them, ``ring_rst_n`` at all four dies together.
 4. ``prim_ready`` rises at most 32 ``core_clk`` cycles after the later release.
-5. From the 19th ``ring_clk`` edge after ``ring_rst_n`` rises, have the ring adapters send a credit configuration flit to every die and write every die's map (below) before the first record. After every CORE reset, the primitive source sends a marker before any record.
+5. From the 19th ``ring_clk`` edge after both resets of a die have risen, have the ring adapters send that die a credit configuration flit and write its map (below) before the first record. After every CORE reset, the primitive source sends a marker before any record.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

@@ -230,7 +230,7 @@ A die whose local flit has waited 32 ``ring_clk`` cycles for a slot is *hungry*.
 Ingress queues and credit return
 --------------------------------
 
-Each other die has an ingress queue of 64 entries, written on ``ring_clk`` and read on ``core_clk``. Queue ``q`` (0 to 2) holds the entries from die ``(die_id + 1 + q) mod 4``. An entry flit for a full queue is dropped and sets ``ring_error``, and earns no credit. From a CORE reset, or from the 4th ``ring_clk`` edge after a ring reset, until the queue is ready again, by the 19th ``ring_clk`` edge after the reset pin rises, entry flits for this die are dropped without an error, and the records and watermarks among them are credited.
+Each other die has an ingress queue of 64 entries, written on ``ring_clk`` and read on ``core_clk``. Queue ``q`` (0 to 2) holds the entries from die ``(die_id + 1 + q) mod 4``. An entry flit for a full queue is dropped and sets ``ring_error``, and earns no credit. From a CORE reset, or from the 4th ``ring_clk`` edge after a ring reset, until the queue is ready again, by the 19th ``ring_clk`` edge after the later reset pin rises, entry flits for this die are dropped without an error, and the records and watermarks among them are credited.
 
 The receiver keeps, for each source, the number of credits it owes. The count rises by one when the merge frees a record or watermark entry of that source, when an entry flit of that source is dropped because its queue is not ready after a reset, and for every record or watermark entry that a CORE reset flushes from the queue. Map configuration entries earn no credit. The receiver fills at most one credit field in every 4 ``ring_clk`` cycles, only a free one, and never overwrites a valid field. It serves the sources with a count above zero in turn, and returns that source's whole count, up to 127, in one field.
 
@@ -271,7 +271,7 @@ Both resets may be asserted at any time, asynchronously, and must stay low for a
 
 Each two-clock store is emptied by a flush that moves one Gray step at a time on each side, so a reset of one domain alone never changes two bits at once across the store's state synchronizers. The side under reset steps to its stopped state and waits there, and the other side follows. Inside the store a reset shorter than 8 cycles of the side's clock is held for 8 cycles. The pin minimum above already gives longer resets, so this changes nothing at the ports.
 
-No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the fourth ``core_clk`` edge after either reset falls, at the latest, until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release once every bucket has room. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives. The ring stop can discard any flit up to the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises, as during the reset, and discards entry flits for this die until the 19th edge. It takes every flit from the 19th edge on.
+No transfer completes on the primitive link while ``prim_ready`` is low, and ``prim_ready`` is low from the fourth ``core_clk`` edge after either reset falls, at the latest, until both have risen and the block is ready again, at most 32 ``core_clk`` cycles after the later release once every bucket has room. The first record offered after that is accepted in the cycle that ``prim_ready`` rises. After a ring reset the credit counters stay at zero until a credit configuration flit arrives. The ring stop can discard any flit up to the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises, as during the reset, and can discard entry flits for this die until the 19th edge. It takes every flit from the 19th edge after the later of the two reset pins rises.
 
 At power-up the clock controllers pass no clock for up to 11 PLL cycles, while they wait for their scan gates to be seen quiet, so a reset acts only after that. Hold both resets low for at least 20 cycles of each fast clock after the clocks start. The outputs are undefined until the reset has acted. After that every control register is defined, whatever its power-up value, and no control output (``prim_ready``, ``bin_valid``, the header and credit fields of ``ring_out_flit`` and ``ring_error``) is unknown in a four-state simulation. Data registers, such as the store words and ``bin_data``, may stay unknown until they are written.
 
