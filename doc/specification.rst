@@ -53,7 +53,7 @@ A record passes these units in order.
 
 The ingest never stalls once a record is accepted. ``prim_ready`` is computed from every bucket's free count, with headroom for the records between the input register and the bucket write, so the link carries one record per core cycle while the buckets drain. The merge delivers one record per core cycle while the oldest record is present, and it consumes watermark and configuration entries at a head without costing an output slot.
 
-Every macro read, in the sender and in the merge, goes through a three-entry prefetch buffer whose reads are issued from registered counts alone. A two-entry buffer issued from registered state gives a read only every other cycle after a pop and holds one source to 667 records per 1,000 cycles. Issuing the read from the same cycle's pop would put the four-way compare, the pointer increment and the macro's input setup on one path. The merge also needs the entry behind each head in a register one cycle early, to update its pairwise compares after a pop, so each merge source has a head register in front of its prefetch buffer. The merge pipeline model holds four entries per source for this reason, and with three it misses the rate.
+Every macro read, in the sender and in the merge, goes through a three-entry prefetch buffer whose reads are issued from registered counts alone. A two-entry buffer issued from registered state gives a read only every other cycle after a pop and holds one source to 667 records per 1,000 cycles. Issuing the read from the same cycle's pop would put the four-way compare, the pointer increment and the macro's input setup on one path. The merge also needs the entry behind each head in a register one cycle early, to update its pairwise compares after a pop, so each merge source has a head register in front of its prefetch buffer. A watermark directly behind a record is taken from the prefetch buffer into the stored watermark while that record waits at the head or as it moves up, so it never holds the head in front of the next record. The merge pipeline model holds four entries per source for this reason, and with three it misses the rate.
 
 Memories
 --------
