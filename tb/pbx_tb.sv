@@ -3594,7 +3594,89 @@ module pbx_tb;
       merge_transfers(order, names);
     endtask
 
-    // Four merge bursts with the ring and link settings of a fresh setup, then mixed traffic
+    // Ten records on bin_data in ten cycles from the one in which bin_ready rises. Eight come from the queue of
+    // the die two ahead, then A of the next die and loopback record R. Watermark W stands right behind A in its
+    // queue, with nothing after it, and is folded into the stored watermark while A waits at its head. Once A has
+    // left, only that stored W lets R go. W has tag bit 7 set and R is the tag just before it, so a stored tag
+    // that loses a high bit holds R back.
+    static task merge_fold();
+      int first;
+      int a_index;
+      int r_index;
+      int mark_tag;
+      int far_tag;
+      logic [15:0] r_tag;
+      string names [$];
+      logic [15:0] order [$];
+      logic [191:0] far_mark;
+
+      bin_mode = 1;
+      source_on = 1'b0;
+      send_rate = 256;
+      for (int i = 0; i < 3; i++)
+        hold_watermarks[i] = 1'b1;
+      core_cycles(4);
+
+      // Tags t to t + 1000, with W the first tag from A + 3 on that has bit 7 set and R at W - 1
+      push_ghost();
+      first = stream.size();
+      for (int n = 0; n < 8; n++)
+        push_record(die_plus(2), single_tile(die_id));
+      push_ghost();
+      push_record(die_plus(1), single_tile(die_id));
+      a_index = stream.size() - 1;
+      mark_tag = stream[a_index].serial + 3;
+      while (!mark_tag[7])
+        mark_tag++;
+      while (first_serial + stream.size() < mark_tag - 1)
+        push_ghost();
+      push_local_record(single_tile(die_id));
+      r_index = stream.size() - 1;
+      r_tag = 16'(stream[r_index].serial);
+      while (stream.size() - first < MERGE_FAR_TAGS)
+        push_ghost();
+      far_tag = first_serial + stream.size() - 1;
+      for (int n = 0; n < 8; n++) begin
+        order.push_back(16'(stream[first + n].serial));
+        names.push_back($sformatf("t+%0d", n + 1));
+      end
+      order.push_back(16'(stream[a_index].serial));
+      names.push_back("A");
+      order.push_back(r_tag);
+      names.push_back("R");
+      note($sformatf("t is %s: records t+1 to t+8 of die %0d, A at t+10 of die %0d, W at %s behind it, R at %s",
+                     hex_tag(16'(stream[first - 1].serial)), die_plus(2), die_plus(1), hex_tag(16'(mark_tag)),
+                     hex_tag(r_tag)));
+
+      // Fill the model queues by hand and leave the queue of the next die with nothing behind W
+      for (int i = 0; i < 3; i++) begin
+        model_next[i] = stream.size();
+        model_last_written[i] = far_tag;
+      end
+      model_last_written[0] = mark_tag;
+      far_mark = watermark_entry(16'(far_tag));
+      for (int n = 0; n < 8; n++)
+        push_model(1, ITEM_RECORD, stream[first + n].entry);
+      push_model(1, ITEM_WATERMARK, far_mark);
+      push_model(0, ITEM_RECORD, stream[a_index].entry);
+      push_model(0, ITEM_WATERMARK, watermark_entry(16'(mark_tag)));
+      push_model(2, ITEM_WATERMARK, far_mark);
+
+      // Offer markers up to R, then R, then markers up to t+1000
+      cover_link(r_index - 1);
+      offer_link(r_index, 1'b0);
+      cover_link(stream.size() - 1);
+      if (offer_valid)
+        fail("a record or marker up to t+1000 not accepted on the primitive link");
+      merge_transfers(order, names);
+
+      // Name the hold-up, since the transfer count alone does not say which watermark was short
+      if (bin_expect.exists(int'(r_tag)))
+        fail($sformatf("record R %s held after A of die %0d left, although watermark %s of that die behind A covers it",
+                       hex_tag(r_tag), die_plus(1), hex_tag(16'(mark_tag))));
+    endtask
+
+    // Five merge bursts with the ring and link settings of a fresh setup, then mixed traffic
     static task merge_rate();
       pass_rate = 64;
       send_rate = 160;
@@ -3611,6 +3693,9 @@ module pbx_tb;
       quiet(3000, 1'b1);
       note("watermark right behind A2 in the queue of the next die, C must follow A2 in the next cycle");
       merge_pair(1'b1);
+      quiet(3000, 1'b1);
+      note("watermark with tag bit 7 set folded behind A of the next die, R of this die must follow A");
+      merge_fold();
       quiet(3000, 1'b1);
       traffic(1, 1, 1, 1, GEOMETRY_MIXED, GEOMETRY_WITH_LOCAL);
       go();
