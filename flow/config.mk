@@ -82,5 +82,5 @@ LAST_SLEW_MARGIN_PCT ?= 5
 # budget (INSERTION_MAX_PS) gets a feed of its own, from this buffer
 ECO_CLOCK_MARGIN_PS ?= 10
 CLOCK_MACRO_FEED_BUFFER ?= BUFx12_ASAP7_75t_SL
-FINAL_FROM      ?= eco_last
+FINAL_FROM      ?= eco_clock
 GDS_ALLOW_EMPTY ?= fakeregfile.*
