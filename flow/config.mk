@@ -79,8 +79,10 @@ CLOCK_PIN_SLEW_PS ?= 60
 CLOCK_LEAF_SPAN_UM ?= 40
 LAST_SLEW_MARGIN_PCT ?= 5
 # Clock ECO: a macro clock pin within this margin of the CORE and RING insertion
-# budget (INSERTION_MAX_PS) gets a feed of its own, from this buffer
+# budget (INSERTION_MAX_PS) gets a feed of its own, from the first buffer, and
+# the second as its macro buffer
 ECO_CLOCK_MARGIN_PS ?= 10
 CLOCK_MACRO_FEED_BUFFER ?= BUFx12_ASAP7_75t_SL
+CLOCK_MACRO_LATE_BUFFER ?= BUFx12f_ASAP7_75t_SL
 FINAL_FROM      ?= eco_clock
 GDS_ALLOW_EMPTY ?= fakeregfile.*

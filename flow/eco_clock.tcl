@@ -12,8 +12,12 @@ source flow/common.tcl
 # This stage finds every macro clock pin whose SS arrival lies within
 # ECO_CLOCK_MARGIN_PS of INSERTION_MAX_PS. Their macro buffers, grouped by
 # feed net, get a feed of their own: a CLOCK_MACRO_FEED_BUFFER beside the feed
-# net's driver, on that driver's input net. Only the new buffer moves; the
-# three changed clock nets are routed, and the result is extracted.
+# net's driver, on that driver's input net. Each such macro buffer also becomes
+# a CLOCK_MACRO_LATE_BUFFER. On release 1.3 the feeds alone left one of 18
+# late pins at 350.2 ps (349.6 ps before), because nine of their macro
+# buffers were BUFx4 cells driving a register file clock pin. Only the new and
+# resized buffers move; their clock nets are routed, and the result is
+# extracted.
 #
 # It runs in two sessions, chosen by ECO_CLOCK_PASS. The edit pass reads SS
 # alone, as check-clock-tree does, makes the change, routes it and extracts
@@ -113,6 +117,7 @@ if {$pass == "edit"} {
   }
   global_route -start_incremental
   set changed {}
+  set resized {}
   set index 0
   dict for {feed buffers} $feeds {
     set feed_net [$block findNet $feed]
@@ -137,6 +142,17 @@ if {$pass == "edit"} {
       $input disconnect
       $input connect $net
     }
+
+    # Drive each late pin from the larger macro buffer
+    foreach name [lsort -unique $buffers] {
+      set macro_buffer [$block findInst $name]
+      if {[[$macro_buffer getMaster] getName] != $::env(CLOCK_MACRO_LATE_BUFFER)} {
+        puts "$name: [[$macro_buffer getMaster] getName] to $::env(CLOCK_MACRO_LATE_BUFFER)"
+        $macro_buffer swapMaster [[ord::get_db] findMaster $::env(CLOCK_MACRO_LATE_BUFFER)]
+        lappend resized $name
+      }
+      lappend changed [[[$macro_buffer findITerm Y] getNet] getName]
+    }
     lassign [$driver getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -149,9 +165,10 @@ if {$pass == "edit"} {
     puts "no macro clock pin over [format %.1f $bound] ps: the layout is copied unchanged"
   }
 
-  # Legalize the new buffers alone, then give every cell its status back
+  # Legalize the new and resized buffers alone, then give every cell its status back
   foreach inst [$block getInsts] {
-    if {[info exists status([$inst getName])] && [$inst getPlacementStatus] == "PLACED"} {
+    if {[info exists status([$inst getName])] && [$inst getPlacementStatus] == "PLACED" &&
+        [lsearch -exact $resized [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
     }
   }
