@@ -46,7 +46,7 @@ LEFS    := $(foreach vt,$(VT_FLAVORS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$
 
 export DESIGN MAP_ENTRIES BUILD_DIR THREADS PLATFORM_DIR LIB_DIR TECH_LEF VT_FLAVORS MACRO_MASTERS
 export SYNTH_PERIOD_PS FLOP_VT ABC_VT_FLAVORS DONT_USE_CELLS SLVT_SHARE_MAX ABC_SCRIPT RTL_FILES RTL_INCLUDES
-export CORE_UTIL UTIL_BAND ASPECT_RATIO GROWTH_PCT CORE_MARGIN_UM MACRO_HALO_UM PIN_CHANNEL_UM PAIR_GAP_UM
+export DIE_WIDTH_UM DIE_HEIGHT_UM CORE_UTIL UTIL_BAND ASPECT_RATIO GROWTH_PCT CORE_MARGIN_UM MACRO_HALO_UM PIN_CHANNEL_UM PAIR_GAP_UM
 export SPARE_COLUMNS SPARE_CONTROLLER_OFFSET_UM SCAN_ENABLE_LEAF_LOADS SCAN_ENABLE_BRANCH_LOADS SCAN_ENABLE_LEAF_BUFFER \
   SCAN_ENABLE_BRANCH_BUFFER SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_TRUNK_LOADS SCAN_ENABLE_TRUNK_BUFFER
 export INGEST_BAND_PCT MERGE_BAND_PCT RING_BAND_MIN_UM RING_PIN_PITCH_UM OCC_OFFSET_UM TAP_DISTANCE_UM TOP_ROUTING PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS
@@ -189,14 +189,20 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --chains $(BUILD_DIR)/scan_chains.txt \
 	  --config flow/config.mk $(LEFS)
 
-# The check must fail on a floorplan with one macro turned away from its pair
+# The check must fail on a floorplan with one macro turned away from its pair, and
+# on the same floorplan's die, which is larger than the frozen outline
 check-floorplan-fault:
 	mkdir -p $(LOGS)
 	if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_unfaced_macro.def --config flow/config.mk \
-	    $(LEFS) --checks outline,macros > $(LOGS)/check_floorplan_fault.log; then \
+	    $(LEFS) --checks macros > $(LOGS)/check_floorplan_fault.log; then \
 	  cat $(LOGS)/check_floorplan_fault.log; echo "check_floorplan passed a deliberate fault"; exit 1; \
 	fi
 	grep "FAIL  macros face each other" $(LOGS)/check_floorplan_fault.log
+	if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_unfaced_macro.def --config flow/config.mk \
+	    $(LEFS) --checks outline > $(LOGS)/check_floorplan_outline_fault.log; then \
+	  cat $(LOGS)/check_floorplan_outline_fault.log; echo "check_floorplan passed a die off the frozen outline"; exit 1; \
+	fi
+	grep "FAIL  die 209.52 x 130.95 um, frozen at 207.36 x 129.60 um" $(LOGS)/check_floorplan_outline_fault.log
 
 # Layout checks, on the routed database unless given another
 ODB        ?= $(BUILD_DIR)/final.odb

@@ -21,6 +21,10 @@ DONT_USE_CELLS  ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 SLVT_SHARE_MAX  ?= 25
 
 # Floorplan
+# Outline frozen at RTL freeze, sized for CORE_UTIL on the routed design of the
+# first RTL. The floorplan stops when its routed estimate leaves UTIL_BAND.
+DIE_WIDTH_UM    ?= 207.36
+DIE_HEIGHT_UM   ?= 129.60
 CORE_UTIL       ?= 54
 UTIL_BAND       ?= 46 56
 ASPECT_RATIO    ?= 1.6

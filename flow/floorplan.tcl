@@ -50,12 +50,15 @@ set scan_area [expr {$flops * (1.35 - 1.08) * $row_height}]
 set hold_area [expr {4500 * 0.216 * $row_height}]
 set growth_area [expr {$cell_area * $::env(GROWTH_PCT) / 100.0}]
 set final_area [expr {$cell_area + $scan_area + $hold_area + $growth_area + $macro_area}]
-set core_area [expr {$final_area / ($::env(CORE_UTIL) / 100.0)}]
 set margin $::env(CORE_MARGIN_UM)
-set die_width [snap [expr {sqrt($core_area * $::env(ASPECT_RATIO)) + 2 * $margin}] $track_step]
-set die_height [snap [expr {$die_width / $::env(ASPECT_RATIO)}] $row_height]
+
+# Take the outline frozen at RTL freeze, and stop when the estimate leaves the band
+set die_width $::env(DIE_WIDTH_UM)
+set die_height $::env(DIE_HEIGHT_UM)
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
+set estimate_pct [expr {100.0 * $final_area / ($core_width * $core_height)}]
+lassign $::env(UTIL_BAND) band_low band_high
 set sizing [open $reports/floorplan_sizing.txt w]
 puts $sizing [format "cells                 %d" $cells]
 puts $sizing [format "flops                 %d" $flops]
@@ -69,8 +72,12 @@ puts $sizing [format "core um               %.2f x %.2f" $core_width $core_heigh
 puts $sizing [format "die um                %.2f x %.2f" $die_width $die_height]
 puts $sizing [format "outline ratio         %.3f" [expr {$die_width / $die_height}]]
 puts $sizing [format "utilization now pct   %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $sizing [format "routed estimate pct   %.1f" $estimate_pct]
 close $sizing
 puts [exec cat $reports/floorplan_sizing.txt]
+if {$estimate_pct < $band_low || $estimate_pct > $band_high} {
+  error [format "routed utilization estimate %.1f%% outside %s%% on the frozen outline" $estimate_pct $::env(UTIL_BAND)]
+}
 
 # Create the outline, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

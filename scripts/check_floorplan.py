@@ -175,13 +175,17 @@ def main():
         report.check(low <= utilization <= high,
                      "utilization %.1f%% within %.0f%% to %.0f%%" % (utilization, low, high))
 
-    # Outline ratio
+    # Outline frozen at RTL freeze, and its ratio
     if "outline" in checks:
+        width = (x1 - x0) / float(units)
+        height = (y1 - y0) / float(units)
+        frozen = (float(settings["DIE_WIDTH_UM"]), float(settings["DIE_HEIGHT_UM"]))
+        report.check(abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                     "die %.2f x %.2f um, frozen at %.2f x %.2f um" % (width, height, frozen[0], frozen[1]))
         ratio = (x1 - x0) / float(y1 - y0)
         target = float(settings["ASPECT_RATIO"])
         report.check(abs(ratio - target) <= 0.02 * target,
-                     "outline %.2f x %.2f um, ratio %.3f against %.2f"
-                     % ((x1 - x0) / float(units), (y1 - y0) / float(units), ratio, target))
+                     "outline %.2f x %.2f um, ratio %.3f against %.2f" % (width, height, ratio, target))
     if "macros" in checks:
         check_macros(report, design, sizes, settings)
     if "pins" in checks:
