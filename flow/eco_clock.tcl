@@ -13,9 +13,9 @@ source flow/common.tcl
 # ECO_CLOCK_MARGIN_PS of INSERTION_MAX_PS. Their macro buffers, grouped by
 # feed net, get a feed of their own: a CLOCK_MACRO_FEED_BUFFER beside the feed
 # net's driver, on that driver's input net. Each such macro buffer also becomes
-# a CLOCK_MACRO_LATE_BUFFER. On release 1.3 the feeds alone left one of 18
-# late pins at 350.2 ps (349.6 ps before), because nine of their macro
-# buffers were BUFx4 cells driving a register file clock pin. Only the new and
+# a CLOCK_MACRO_LATE_BUFFER. On the layout of a32c878 the feeds alone left
+# one of 18 late pins at 350.2 ps (349.6 ps before), because every one of them
+# hung on a BUFx4 macro buffer driving a register file clock pin. Only the new and
 # resized buffers move; their clock nets are routed, and the result is
 # extracted.
 #
