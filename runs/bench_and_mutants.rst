@@ -409,3 +409,5 @@ Ring restart and merge rate
 ---------------------------
 
 The RTL of ecb2222 changes the receiver and the merge, and the bench gained a restart phase in ``ring_reset`` and a rate phase in ``order`` (commit 5dee701, both described in ``runs/repair_build.rst``). ``signoff run signoff/pbx.toml --only lock,design,bench,coverage,mutants`` on commit 8655941, in CI, passed: lines and branches 100% (520 and 203 points), 27 of 30 mutants caught over all modules (one more proved equivalent) and 20 of 20 control mutants. The three survivors are mutants 0, 7 and 29 of the table above, for the reasons given there. The control draw no longer holds mutants 108 and 109, and the new lines of the receiver (``store_flush``) and the merge (``skip``, ``mark_ahead``, ``buffer_watermark``) gave no survivor in this draw. Control mutant 91, the reset of ``store_flush`` stuck at 0, is caught by ``core_reset``.
+
+The RTL of a32c878 changes the merge source and the prefetch buffer, and the bench gained the ``merge_pair`` and ``merge_fold`` phases in ``order`` (``runs/merge_fold_build.rst``). ``signoff run signoff/pbx.toml --only lock,design,bench,coverage,mutants`` on commit 4617f3b caught 26 of 30 mutants over all modules and 20 of 20 control mutants. The new survivor was bit 7 of queue 0's fold tag stuck at 0 in the stored watermark's write, and ``merge_fold`` was written for it. On commit 22589ea the same run caught 27 of 30 (one more proved equivalent) and 20 of 20, with lines at 548 of 550 and branches at 217 of 218. The three survivors are mutants 0, 8 and 29 of this draw: 0 and 29 as in the table above, and 8 is mutant 7 of the table above (``pbx_sender.sv``, now line 105, after the prefetch's new pop count port). The two lines that the bench does not reach are the tag merge of a watermark that moves up to the head with a second watermark behind it (``pbx_merge_source.sv`` lines 142 and 143). The merge unit test reaches it (52 times in two seeds, counted with a print added to a copy of the RTL).

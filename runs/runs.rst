@@ -133,6 +133,15 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - 0
      - 0
      - 7,953
+   * - Merge fold build, ``make gds`` and ``make signoff``
+     - 713e565, at 58b5864 from eco_clock
+     - ``SIGNOFF FAIL`` on ``goals`` (die 209.52 x 130.95 um) and ``rebuilt``, 27 checks passed
+     - +14.2 / +42.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,159
 
 Records:
 
@@ -146,6 +155,7 @@ Records:
 - ``release_build.rst``: the clean run that signs the design off (``SIGNOFF PASS``), with the last slew ECO stage, and the layout picture ``final.png``.
 - ``release_1_1.rst``: the two release 1.1 builds with spare cells, the scan enable tree and the exception counts, the fixes of the tree and the ECO routes, the first sign-off run and its CORE insertion miss, the clock ECO and the release sign-off run, with the worst path picture ``release_1_1.png``.
 - ``repair_build.rst``: the three faults of release 1.1 (entry flits after a ring reset, the merge's rate behind a watermark, the crossing bound), their tests, and the clean build and sign-off of release 1.2, with the worst path picture ``repair_build.png``.
+- ``merge_fold_build.rst``: the merge's rate behind a watermark that follows a record as it reaches its head, its repair and tests, the read-ahead limit, the clean build on 12 threads with the clock ECO's larger macro buffers, and its sign-off run, which failed on a die sized from the netlist.
 - ``handoff_views.rst``: the hand-off views, the late and early timing models and their comparison with the flat timing at every port.
 - ``netlist_rates.rst``: the link rates and the pass-through on a routed netlist.
 - ``protocol_models_run.rst``: a ``make model`` run of both Murphi models.
