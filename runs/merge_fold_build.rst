@@ -188,4 +188,6 @@ The other checks passed on this layout, among them:
 
 Of the own checks, ``check-power-sources`` failed, since the committed feed points belong to the frozen die, and ``check-clock-tree`` passed with the figures above. The other own checks and every fault run passed, among them ``sim-netlist-rates`` (1,000 per 1,000 cycles on all three links and a pass-through of 4 ring cycles, on the final netlist of the repaired RTL), ``sim-scan`` and ``check-views``. ``check-floorplan`` ran in the form of that commit, which held only the ratio, and passed. After the sign-off's own placement checks had run, a ``make check-floorplan`` from another checkout, with that checkout's build folder given on the command line, rebuilt this build's floorplan, scan and place databases with the frozen outline. Of the sign-off run's later steps only ``check-placed-faults`` reads the placed database, and it failed on each of its faults as it must.
 
+CI (``.ci/run`` with an empty HOME in a clean clone) passed 13 of 13 on commit 22589ea in 26.6 minutes beside the build, and on commit 3d941ca, with the frozen outline, in 14.9 minutes.
+
 What was not done: the views of this layout were written and compared with its flat timing (smallest margin 0.001 ps at 935 ports in every mode and corner) but not committed, the register files' clock pin slew was not measured on the final layout (60.2 ps at TT on ``eco``'s database, at bucket 2's third register file ``rclk``), and no layout picture was kept. The layout of the current commit, with the frozen outline, has not been built.
