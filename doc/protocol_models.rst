@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The ordering protocol of ``doc/interface.rst`` is checked with two Murphi models before the merge and ring RTL is written. ``model/pbx_messages.m`` follows entries, watermarks, credits and configuration round a ring of dies, and ``model/pbx_merge.m`` follows one die's merge cycle by cycle. Both are explicit-state models for rumur, so every reachable state at the chosen sizes is visited. The sizes are scaled far below the RTL and are listed with each model.
+The ordering protocol of ``doc/interface.rst`` is checked with two Murphi models. ``model/pbx_messages.m`` follows entries, watermarks, credits and configuration round a ring of dies, and ``model/pbx_merge.m`` follows one die's merge cycle by cycle, with the watermark steps of the merge RTL since commit a32c878. Both are explicit-state models for rumur, so every reachable state at the chosen sizes is visited. The sizes are scaled far below the RTL and are listed with each model.
 
 Running the models
 ------------------
@@ -14,7 +14,7 @@ You run both models and the deliberate faults with the runner, which ``make mode
    model/run_models.sh models   # models only
    model/run_models.sh faults   # deliberate faults only
 
-For each file the runner generates the verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it with four threads. A model passes when the verifier reports no error. A fault passes when the verifier fails and its log contains the property named on the first line of the fault file. A missing tool, a compile error or a time-out is a failure. The logs and verifiers go to ``build/model``.
+For each file the runner generates the verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it with ``MODEL_THREADS`` threads. A model passes when the verifier reports no error. A fault passes when the verifier fails and its log contains the property named on the first line of the fault file. A missing tool, a compile error or a time-out is a failure. The logs and verifiers go to ``build/model``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ For each file the runner generates the verifier with rumur, compiles it with ``c
 
 Both models are checked with rumur's default deadlock rule, which flags a state whose every step leads back to itself. A finished run toggles a flag, so only a state that stops short of the work is flagged.
 
-.. list-table:: Results on the development machine (4 threads, other jobs running)
+.. list-table:: Results on the development machine (3 threads, a place-and-route run on the other cores)
    :header-rows: 1
 
    * - Model
@@ -42,13 +42,13 @@ Both models are checked with rumur's default deadlock rule, which flags a state 
      - Rules fired
      - Run time
    * - ``pbx_merge.m``
-     - 484,641
-     - 15,507,304
-     - 148 s to 181 s
+     - 442,793
+     - 5,221,732
+     - 73 s
    * - ``pbx_messages.m``
      - 5,511,863
      - 17,617,336
-     - 160 s to 180 s
+     - 145 s
 
 Message model
 -------------
@@ -168,9 +168,28 @@ What it leaves out
 Merge pipeline model
 --------------------
 
-The merge model follows one die's merge on ``core_clk``. Four sources (queues 0 to 2 and the loopback) each feed a FIFO that is written at any time. Each FIFO is read through a prefetch that issues a read when its held entries plus the read in flight are below ``PREFETCH_DEPTH`` and the registered count is above zero. The read data arrives one cycle later. The merge sees the head and the next entry of each prefetch from registers, but not the FIFO read data.
+The merge model follows one die's merge on ``core_clk``. Four sources (queues 0 to 2 and the loopback) each feed a FIFO, and every cycle can write one entry into each FIFO. A source holds its head register and its three-entry prefetch, which the model counts together as one read-ahead of ``PREFETCH_DEPTH`` (4) entries. A read is issued when the held entries plus the read in flight are below ``PREFETCH_DEPTH`` and the registered count is above zero, and the read data arrives one cycle later. The merge sees the head and the entry behind it from registers, but not the FIFO read data.
 
-The merge keeps a stored watermark with a valid bit and a registered pairwise compare for each source. The compare is recomputed every cycle from the next heads that the merge can see, which are the kept head or the registered next entry. A source whose next head is not known counts as having no record, which is safe because its stored watermark bounds every record it can hold. A watermark or map entry at a head is consumed in the same cycle, beside a leaving record, without using an output slot. The record leaves into a two-entry output buffer when the buffer holds fewer than two entries, and ``bin_ready`` is free in every cycle.
+The merge keeps a stored watermark with a valid bit and a registered pairwise compare for each source. The compare is recomputed every cycle from the next heads that the merge can see, which are the kept head or the entry that moves up to it. A source whose next head is not known counts as having no record, which is safe because its stored watermark bounds every record it can hold. A watermark that moves up to a head counts in the compare as if it were stored already. A record leaves into a two-entry output buffer when the buffer holds fewer than two entries, and ``bin_ready`` is free in every cycle.
+
+A watermark or map entry at a head is consumed in the cycle it is held, beside a leaving record, without using an output slot. A watermark at a head takes a watermark directly behind it along. A watermark directly behind a record head never reaches the head, because it is folded into the stored watermark by one of two steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - When
+     - RTL
+   * - Skip
+     - The watermark is held behind a record that stays at its head in this cycle
+     - ``skip`` in ``pbx_merge_source``
+   * - Stack
+     - The watermark is held behind a record that moves up to its head in this cycle
+     - ``stack`` in ``pbx_merge_source``
+
+Both steps take a second watermark directly behind the first, and the stored watermark takes the tag of the last one taken (``fold_tag``). While a folded watermark stands behind a record head, that record leaves without writing its own tag into the stored watermark. The model keeps the number of folded watermarks behind the head, and a count above zero plays the part of ``mark_ahead``, so it stays set until the head moves on.
+
+The model checks the rate of the interface with the presence rule of its Merge and binner link section. A record is present from the cycle after the one in which it reaches the read-ahead, so the model keeps one bit per source that marks the entry that arrived last. Every cycle in which the oldest record not yet taken is present, every other source shows that it is the oldest and the output buffer has room, a record must be selected. A source shows this with a present record at its head, with a present watermark at its head at or after the record's tag, or else with its stored watermark at or after that tag.
 
 .. list-table::
    :header-rows: 1
@@ -178,15 +197,49 @@ The merge keeps a stored watermark with a valid bit and a registered pairwise co
    * - Source
      - Entries
    * - 0
-     - records 1, 2, 3, 4, watermark 15
+     - records 1, 2, 3, 4, watermark 5, record 6, watermark 15
    * - 1
-     - watermark 2, map entry, records 5, 9, watermark 15
+     - map entry, record 8, watermark 15
    * - 2
-     - record 6, watermark 8, record 11, watermark 15
+     - record 9, watermark 15
    * - 3
-     - records 7, 10, watermark 15
+     - records 7, 10, watermarks 11 and 15
 
-Source 0 holds the four oldest records. The model has two start states, one with the FIFOs written at any time and one with every entry written before the first cycle.
+Source 0 holds the four oldest records. Record 6 stands behind watermark 5, so record 4 moves up with the watermark behind it, and once record 4 leaves, record 6 must follow in the next cycle. Record 10 of source 3 moves up with a run of two watermarks behind it and then waits for records 8 and 9. The model has two start states, one with the FIFOs written at any time and one with every entry written before the first cycle.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - RTL
+     - Model
+   * - Sources
+     - 4
+     - 4
+   * - Read-ahead per source
+     - head register and three-entry prefetch
+     - 4 entries
+   * - FIFO depth
+     - 128 (loopback bucket), 64 (queues)
+     - 5, of which at most 3 are used
+   * - Watermarks consumed together
+     - up to 3 at a head and in a skip, 2 in a stack
+     - 2
+   * - Output buffer
+     - 2 entries
+     - 2 entries
+   * - Tags
+     - 16 bits, modulo
+     - 0 to 15, no wrap
+   * - Records
+     - any number
+     - 9 over 16 entries
+
+Properties
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -196,17 +249,29 @@ Source 0 holds the four oldest records. The model has two start states, one with
    * - Draw order
      - Tags leave on the binner link in increasing order (assertion)
    * - Emission rule
-     - A record selected by the registered compare may leave by the interface rule applied to the current heads and stored watermarks, and at most one is selected (assertions)
-   * - No loss or duplication
-     - Records taken from the heads equal records delivered plus records in the output buffer (invariant)
-   * - No deadlock
-     - Every state that stops changing has delivered all ten records (rumur deadlock check)
+     - A record selected by the registered compare may leave by the interface rule applied to the current heads and stored watermarks, and at most one is selected (invariants)
+   * - Rate
+     - The oldest record leaves while it is present, shown to be the oldest and the output buffer has room (invariant ``oldest present record leaves while the output buffer has room``)
    * - Burst
      - When source 0 holds its four records, every other source already shows a later record or watermark and ``bin_ready`` stays high, the four records leave in four consecutive cycles (assertion)
+   * - No loss or duplication
+     - Records taken from the heads equal records delivered plus records in the output buffer (invariant)
+   * - Stored watermark
+     - Each stored watermark holds the tag of the last record or watermark taken from its source, and only watermarks directly behind a record head are folded (invariants)
+   * - No deadlock
+     - Every state that stops changing has delivered all nine records (rumur deadlock check)
    * - Reachability
-     - Five ``cover`` properties, among them a full burst, a full output buffer and a record waiting for its compare
+     - Nine ``cover`` properties, each of which must be met, among them a full burst, a full output buffer, a record waiting for its compare, a skip, a stack and a run of two watermarks folded together
 
-The model leaves out the map write itself, the resets and tag wrap-around.
+The rate check counts from the presence rule, so a shallower read-ahead only makes a record present later. It checks the skip and the stack, but a copy of the model with three entries of read-ahead and no burst check passed it (327,703 states). The burst check reads the FIFO contents instead, and it is the one that catches that depth.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+- The map write itself, the resets and tag wrap-around.
+- The head register as a stage of its own. An entry that reaches an empty source is at the head in the model one cycle before it reaches the RTL's head register, and a watermark there is consumed at once. The compare sees it in the same cycle in both.
+- Three watermarks in a row. The RTL takes up to three together at a head or in a skip, and no sequence here has more than two.
+- Part of the old workload. With the ten records over 17 entries used before the watermark steps, a first version of these steps reached 1,572,127 states and took 361 s at three threads, over the limit. The present workload has one record fewer, and only source 0 has a watermark between two of its records. No source begins with a watermark, and sources 1 and 2 have one record each.
 
 Findings
 --------
@@ -240,7 +305,7 @@ The models take the following reading where ``doc/interface.rst`` is silent.
 - An injection run is counted until the die lets a free slot pass empty, and a slot taken by a pass-through flit does not end it.
 - The marker that the source sends after a CORE reset carries the tag of the last record or marker it handed over before the reset, or 0 if there was none.
 - A record at a head covers every lower tag of its own link, because tags on one link strictly increase.
-- A record that reaches an empty prefetch leaves one cycle after it reaches the head register, because its compare is registered. The interface rule that one record leaves in every cycle while the oldest record is present holds from then on.
+- The interface counts a record as present from the cycle after the first in which it is held read ahead, but says nothing of the entries that show it to be the oldest. The rate check counts a record or watermark at another head only once it is present too, because the compare that selects the record is registered one cycle earlier. A stored watermark counts at once.
 
 Deliberate faults
 -----------------
@@ -253,6 +318,9 @@ Each file in ``tests/cases`` is a copy of a model with one rule broken. Its firs
    * - File
      - Broken rule
      - Expected failure
+   * - ``pbx_merge_no_fold.m``
+     - No stack, so a watermark behind a record that moves up to its head holds that head for a cycle after the record leaves
+     - oldest present record leaves while the output buffer has room
    * - ``pbx_merge_no_watermark_check.m``
      - A source with no record at its head never holds a record back
      - selected record may leave
