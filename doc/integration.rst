@@ -3,7 +3,7 @@ Ponza-PBX integration
 
 ``pbx`` is one flat hard block in ASAP7, one instance on each of the four dies. It takes primitive records on the north edge, hands the die's own records to the binner on the south edge, takes ring flits from the upstream die on the west edge and sends flits to the downstream die on the east edge. The clock, reset, strap and test pins stand in the middle of the south edge. The block has its own clock controllers and trees, so you bring each clock to its pin and the block distributes it.
 
-Every table of figures names its run in its title. The figures come from the release 1.1 build, the sign-off build by ``make signoff`` in a clean checkout brought to commit c2a60c8, whose layout is that of release 1.1 with the clock ECO stage (``eco_clock``) added after ``eco_last`` (``runs/release_1_1.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. Release 1.1 keeps the pins, the floorplan, the clock controllers and the bump plan of release 1.0, and the pin positions, the outline and the bump plan below were checked again on the release 1.1 build. The timing models and the abstract in ``views/`` come from the release 1.2 layout (``runs/repair_build.rst``), whose pins and outline are those of release 1.1.
+Every table of figures names its run in its title. The figures come from the release 1.1 build, the sign-off build by ``make signoff`` in a clean checkout brought to commit c2a60c8, whose layout is that of release 1.1 with the clock ECO stage (``eco_clock``) added after ``eco_last`` (``runs/release_1_1.rst``). A figure that depends on the register files' abstract or on their typical-only Liberty is marked as an estimate. Release 1.1 keeps the pins, the floorplan, the clock controllers and the bump plan of release 1.0, and the pin positions, the outline and the bump plan below were checked again on the release 1.1 build. The timing models and the abstract in ``views/`` come from the release 1.3 layout (``runs/release_1_3.rst``), whose pins and outline are those of release 1.1.
 
 Outline and pins
 ----------------
@@ -461,7 +461,7 @@ Hand-off files
 
 The committed mode files take ``at_mean_arrival`` from the ``signoff`` installation (``/opt/signoff/sdc.tcl``).
 
-``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files were written by ``make views`` from the release 1.2 layout (layout of ecb2222), and ``signoff``'s ``rebuilt`` check of that build held them equal to its own rebuild. The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
+``make views`` builds every view from the final database (``build/pbx/final.*``) into ``build/pbx/views/``, and ``make views-update`` copies the LEF and Liberty files into ``views/``. The committed files were written by ``make views`` from the release 1.3 layout (layout of 3d941ca), and ``signoff``'s ``rebuilt`` check of that build held them equal to its own rebuild. The register files have no layout in the PDK, so they stay empty cells in the GDS and you must merge their layouts (``fakeregfile_128x64`` and ``fakeregfile_64x64``) into your stream. They have a typical Liberty only, so every arc of the timing models that passes through a register file is an estimate. The PDK has one set of RC rules, so the SPEF files of the three corners hold the same parasitics.
 
 Open items
 ----------

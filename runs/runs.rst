@@ -142,6 +142,15 @@ All runs are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the regist
      - 0
      - 0
      - 8,159
+   * - Release 1.3 build, ``make gds`` and ``make signoff``
+     - 3d941ca, at 275dc37 from route, 4dfcf52 for the sign-off
+     - ``SIGNOFF PASS``, own checks 27 of 27, ``--release`` passed
+     - +11.8 / +63.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,156
 
 Records:
 
@@ -156,6 +165,7 @@ Records:
 - ``release_1_1.rst``: the two release 1.1 builds with spare cells, the scan enable tree and the exception counts, the fixes of the tree and the ECO routes, the first sign-off run and its CORE insertion miss, the clock ECO and the release sign-off run, with the worst path picture ``release_1_1.png``.
 - ``repair_build.rst``: the three faults of release 1.1 (entry flits after a ring reset, the merge's rate behind a watermark, the crossing bound), their tests, and the clean build and sign-off of release 1.2, with the worst path picture ``repair_build.png``.
 - ``merge_fold_build.rst``: the merge's rate behind a watermark that follows a record as it reaches its head, its repair and tests, the read-ahead limit, the clean build on 12 threads with the clock ECO's larger macro buffers, and its sign-off run, which failed on a die sized from the netlist.
+- ``release_1_3.rst``: the clean build of the merge fold RTL on the frozen outline and its sign-off run (``SIGNOFF PASS``), which make release 1.3, with the worst path picture ``release_1_3.png``.
 - ``handoff_views.rst``: the hand-off views, the late and early timing models and their comparison with the flat timing at every port.
 - ``netlist_rates.rst``: the link rates and the pass-through on a routed netlist.
 - ``protocol_models_run.rst``: a ``make model`` run of both Murphi models.
