@@ -114,6 +114,6 @@ Own checks
 
 ``check-routed-layout`` read 54.4% utilization of the core and the frozen die of 207.36 x 129.60 um, ``check-slvt`` 695 SLVT cells of 56,518 (1.2%), and ``check-power-sources`` found the committed feed points equal to those of the final DEF. ``sim-netlist-rates`` ran the workload on the final netlist at 1,000 transfers per 1,000 cycles on all three links with a pass-through of 4 ring cycles. ``sim-scan`` shifted all 12 chains (1,482 shift cycles, 10,363 scan flops, the 80 spares off the chains). ``check-views`` held the committed models to the flat timing at 30,534 figures, with the smallest margin 0.001 ps. Every fault run failed on its fault as it must.
 
-``signoff run signoff/pbx.toml --release --out build/signoff/release`` on the same build, with ``signoff/pending`` empty, ended ``SIGNOFF PASS pbx: 30 passed; not applicable: frozen, antenna, levels, faults`` in 11.1 minutes. CI (``.ci/run`` with an empty HOME in a clean clone of commit 4dfcf52) passed 13 of 13 in 15.9 minutes beside the sign-off run.
+``signoff run signoff/pbx.toml --release --out build/signoff/release`` on the same build, with ``signoff/pending`` empty, ended ``SIGNOFF PASS pbx: 30 passed; not applicable: frozen, antenna, levels, faults`` in 11.1 minutes. CI (``.ci/run`` with an empty HOME in a clean clone of commit 4dfcf52) passed 13 of 13 in 15.9 minutes beside the sign-off run. On commit f6fa577, which adds this record and the README's figures, it passed 13 of 13 in 14.3 minutes.
 
 Not run or not measured on this build: the clock slew at the register file clock pins, which ``signoff`` does not judge (the slew ECO's split pass read 60.1 to 76.3 ps at SS at 19 of them on ``eco``'s database and resized their buffers, and no later stage measured them), and ``scripts/exception_table.py`` (``signoff`` counted 12 exceptions over 12,706 endpoints, as on release 1.2).
