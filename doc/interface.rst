@@ -237,7 +237,7 @@ The receiver keeps, for each source, the number of credits it owes. The count ri
 Merge and binner link
 ---------------------
 
-The merge reads four sources: the loopback bucket and the three ingress queues. For each source it keeps the head entry and a stored watermark with a valid bit. A watermark entry at a head is consumed in the cycle it arrives, together with a watermark directly behind it, and sets the stored watermark. A watermark entry directly behind a record at the head is consumed too, while that record waits or in the cycle in which it moves up to the head, together with a second watermark directly behind the first, and sets the stored watermark. The merge reads the stored watermark only while that source has no record at its head. A map configuration entry at the head of a queue is consumed and writes the map. The map takes one write per cycle, so when several heads hold map configuration entries, the lowest queue goes first. A reserved entry is consumed and discarded. A record at a head with tag ``t`` leaves when, for every other source, either its head is a record with a later tag, or it has no record at its head and a watermark at its head, or else a valid stored watermark, at or after ``t``. When a record leaves, its tag becomes the stored watermark of its source, unless a later watermark is stored already. At most one record leaves in each ``core_clk`` cycle, and while the oldest record is present one leaves in every cycle that the binner link accepts. A source reads one entry of its store per cycle and holds at most three entries read ahead of its head, watermarks among them, so a record counts as present from the cycle after the first in which it is held read ahead.
+The merge reads four sources: the loopback bucket and the three ingress queues. For each source it keeps the head entry and a stored watermark with a valid bit. A watermark entry at a head is consumed in the cycle it arrives, together with a watermark directly behind it, and sets the stored watermark. A watermark entry directly behind a record at the head is consumed too, while that record waits or in the cycle in which it moves up to the head, together with a second watermark directly behind the first, and sets the stored watermark. The merge reads the stored watermark only while that source has no record at its head. A map configuration entry at the head of a queue is consumed and writes the map. The map takes one write per cycle, so when several heads hold map configuration entries, the lowest queue goes first. A reserved entry is consumed and discarded. A record at a head with tag ``t`` leaves when, for every other source, either its head is a record with a later tag, or it has no record at its head and a watermark at its head, or else a valid stored watermark, at or after ``t``. When a record leaves, its tag becomes the stored watermark of its source, unless a later watermark is stored already. At most one record leaves in each ``core_clk`` cycle, and while the oldest record is present one leaves in every cycle that the binner link accepts. A source reads one entry of its store per cycle and holds at most three entries read ahead of its head, watermarks among them, so each watermark or map entry in front of a record in its source can delay that record by one cycle.
 
 The entry leaves unchanged on ``bin_data`` through a two-entry output buffer, so ``bin_ready`` low for one cycle does not stop the merge.
 

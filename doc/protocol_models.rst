@@ -189,7 +189,7 @@ A watermark or map entry at a head is consumed in the cycle it is held, beside a
 
 Both steps take a second watermark directly behind the first, and the stored watermark takes the tag of the last one taken (``fold_tag``). While a folded watermark stands behind a record head, that record leaves without writing its own tag into the stored watermark. The model keeps the number of folded watermarks behind the head, and a count above zero plays the part of ``mark_ahead``, so it stays set until the head moves on.
 
-The model checks the rate of the interface with the presence rule of its Merge and binner link section. A record is present from the cycle after the one in which it reaches the read-ahead, so the model keeps one bit per source that marks the entry that arrived last. Every cycle in which the oldest record not yet taken is present, every other source shows that it is the oldest and the output buffer has room, a record must be selected. A source shows this with a present record at its head, with a present watermark at its head at or after the record's tag, or else with its stored watermark at or after that tag.
+The model checks the rate with a presence rule of its own. A record is present from the cycle after the one in which it reaches the read-ahead, so the model keeps one bit per source that marks the entry that arrived last. Every cycle in which the oldest record not yet taken is present, every other source shows that it is the oldest and the output buffer has room, a record must be selected. A source shows this with a present record at its head, with a present watermark at its head at or after the record's tag, or else with its stored watermark at or after that tag.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +263,14 @@ Properties
    * - Reachability
      - Nine ``cover`` properties, each of which must be met, among them a full burst, a full output buffer, a record waiting for its compare, a skip, a stack and a run of two watermarks folded together
 
-The rate check counts from the presence rule, so a shallower read-ahead only makes a record present later. It checks the skip and the stack, but a copy of the model with three entries of read-ahead and no burst check passed it (327,703 states). The burst check reads the FIFO contents instead, and it is the one that catches that depth.
+The rate check counts from the model's presence rule, so a shallower read-ahead only makes a record present later. It checks the skip and the stack, but a copy of the model with three entries of read-ahead and no burst check passed it (327,703 states). The burst check reads the FIFO contents instead, and it is the one that catches that depth.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 - The map write itself, the resets and tag wrap-around.
 - The head register as a stage of its own. An entry that reaches an empty source is at the head in the model one cycle before it reaches the RTL's head register, and a watermark there is consumed at once. The compare sees it in the same cycle in both.
+- The interface's rate bound, one cycle of delay for each watermark or map entry in front of a record in its source. The rate check starts from the model's presence rule instead.
 - Three watermarks in a row. The RTL takes up to three together at a head or in a skip, and no sequence here has more than two.
 - Part of the old workload. With the ten records over 17 entries used before the watermark steps, a first version of these steps reached 1,572,127 states and took 361 s at three threads, over the limit. The present workload has one record fewer, and only source 0 has a watermark between two of its records. No source begins with a watermark, and sources 1 and 2 have one record each.
 
@@ -305,7 +306,7 @@ The models take the following reading where ``doc/interface.rst`` is silent.
 - An injection run is counted until the die lets a free slot pass empty, and a slot taken by a pass-through flit does not end it.
 - The marker that the source sends after a CORE reset carries the tag of the last record or marker it handed over before the reset, or 0 if there was none.
 - A record at a head covers every lower tag of its own link, because tags on one link strictly increase.
-- The interface counts a record as present from the cycle after the first in which it is held read ahead, but says nothing of the entries that show it to be the oldest. The rate check counts a record or watermark at another head only once it is present too, because the compare that selects the record is registered one cycle earlier. A stored watermark counts at once.
+- The interface says nothing of when a record held read ahead can leave or of the entries that show it to be the oldest. The model counts a record as present from the cycle after the one in which it reaches the read-ahead. The rate check counts a record or watermark at another head only once it is present too, because the compare that selects the record is registered one cycle earlier. A stored watermark counts at once.
 
 Deliberate faults
 -----------------

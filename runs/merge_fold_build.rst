@@ -45,7 +45,7 @@ The bench keeps its 12 runs. The mutation check then left one new survivor in th
 Read-ahead limit
 ----------------
 
-A source reads one store entry per cycle and holds at most three entries read ahead of its head. A watermark still takes one read and, until it is folded, one of the three places. When a burst leaves a source's read-ahead with fewer records than the burst needs, the next record is read late. The interface now says that a record counts as present from the cycle after the first in which it is held read ahead, and by that rule these cases keep the rate. Read as the time at which the record was written into its store, they do not. A probe with the merge unit bench (eight older records, then the pattern on one source, every entry written before ``bin_ready`` rises) gave these counts on both commits:
+A source reads one store entry per cycle and holds at most three entries read ahead of its head. A watermark still takes one read and, until it is folded, one of the three places. When a burst leaves a source's read-ahead with fewer records than the burst needs, the next record is read late. The interface bounds this cost at one cycle for each watermark or map entry in front of a record in its source, and these cases stay within that bound. Read as the time at which the record was written into its store, they lose rate. A probe with the merge unit bench (eight older records, then the pattern on one source, every entry written before ``bin_ready`` rises) gave these counts on both commits:
 
 .. list-table::
    :header-rows: 1

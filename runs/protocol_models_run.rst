@@ -1,7 +1,7 @@
 Protocol model run
 ==================
 
-``make model`` was run on the two Murphi models and their six deliberate faults as they stand at the commit that adds this record, the child of 275dc37. In that tree the merge model takes the watermark steps of the merge RTL, checks the rate under the interface's presence rule, and has a new fault, ``pbx_merge_no_fold.m``. The message model and its three faults are unchanged since 7406158. The runner used rumur v2025.02.02-1 and ``cc`` 12.4.0, with three verifier threads instead of the default four, because a place-and-route run held 12 of the 15 cores. The limit per verifier stayed at 300 s::
+``make model`` was run on the two Murphi models and their six deliberate faults as they stand at the commit that adds this record, the child of 275dc37. In that tree the merge model takes the watermark steps of the merge RTL, checks the rate under a presence rule of its own, and has a new fault, ``pbx_merge_no_fold.m``. The message model and its three faults are unchanged since 7406158. The runner used rumur v2025.02.02-1 and ``cc`` 12.4.0, with three verifier threads instead of the default four, because a place-and-route run held 12 of the 15 cores. The limit per verifier stayed at 300 s::
 
    make model BUILD_DIR=<scratch>/model-root MODEL_THREADS=3
    model runs: all passed
@@ -101,7 +101,7 @@ Every fault failed on the property named on its first line, as it must:
 
 With three threads the search stops at the first error that any thread finds, so the state counts at a failure change from run to run. Run alone with one thread, ``pbx_merge_no_fold.m`` failed after 376,486 states in 179 s and ``pbx_merge_three_entry_prefetch.m`` after 211,996 states in 117 s, both within the limit. The trace of ``pbx_merge_no_fold.m`` ends with record 4 gone, watermark 5 at the head of source 0 and record 6, held since the cycle before, behind it without a compare. With the stack, watermark 5 would have been folded as record 4 moved up.
 
-A copy of the merge model with three entries of read-ahead and no burst check passed every other check (327,703 states in 59 s). The rate check counts from the presence rule, so only the burst check catches a read-ahead that is too shallow.
+A copy of the merge model with three entries of read-ahead and no burst check passed every other check (327,703 states in 59 s). The rate check counts from the model's presence rule, so only the burst check catches a read-ahead that is too shallow.
 
 Not checked
 -----------
